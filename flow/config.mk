@@ -51,8 +51,13 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
-export PLACE_DENSITY = 0.55
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# The TX band packed to the target density while the RX band stayed half empty, and global routing left
+# a few gcell edges over its reserve in the TX band; 0.50 spreads it further, together with the strip
+# along the top of the SRAM row that global placement holds to ROW_STRIP_DENSITY percent.
+export PLACE_DENSITY = 0.50
+export ROW_STRIP_HEIGHT = 14.0
+export ROW_STRIP_DENSITY = 45
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export SCAN_CHAINS = 32
 
 # clock tree

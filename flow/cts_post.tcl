@@ -1,5 +1,8 @@
 # Clock tree, after the tree is built
 
+# order the scan chains by clock-tree leaf
+source $::env(FLOW_DIR)/scan_leaf_order.tcl
+
 set block [ord::get_db_block]
 set buffer_master BUFx4_ASAP7_75t_L
 set offset $::env(SRAM_CLOCK_OFFSET)

@@ -65,3 +65,16 @@ foreach inst [concat $replay [list $table]] {
     puts [format "macros: %-36s %-4s at %.3f %.3f" [$inst getName] [$inst getOrient] \
               [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
 }
+
+# thin out the cells along the top of the SRAM row
+# Wires from the SRAM pins rise out of the row's top edge and fan out there, under the PCS pins of the
+# lowest TX lanes, and global placement packed that strip as full as the rest of the TX band: global
+# routing then left gcell edges there one track over its reserve. The strip guides global placement
+# only and is taken off after it (global_place_post.tcl).
+set strip_bottom [expr {$core_bottom + $sram_height + $halo}]
+set strip_top [expr {$strip_bottom + $::env(ROW_STRIP_HEIGHT)}]
+set strip [odb::dbBlockage_create $block [$core xMin] [expr {round($strip_bottom * $dbu)}] \
+               [$core xMax] [expr {round($strip_top * $dbu)}]]
+$strip setMaxDensity $::env(ROW_STRIP_DENSITY)
+puts [format "macros: cells from %.3f to %.3f um held to %s%% for global placement" \
+          $strip_bottom $strip_top $::env(ROW_STRIP_DENSITY)]
