@@ -98,6 +98,7 @@ set before_length 0.0
 set after_length 0.0
 set flop_count 0
 set removed 0
+set moved_stages 0
 for {set chain 0} {$chain < $chains} {incr chain} {
     # trace the chain
     set head [[$block findBTerm scan_in\[$chain\]] getNet]
@@ -146,6 +147,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set last_leaf [expr {$latch eq "" ? "" : [[[$latch findITerm CLK] getNet] getName]}]
     set new_core [leaf_order $core $last_leaf]
     set new_cfg [leaf_order $cfg]
+    # keep a synchronizer's first stage off the chain's end
+    # Its output would then reach a port. It trades places with the flop ahead of it on its leaf.
+    foreach segment {new_cfg new_core} {
+        if {[llength [set $segment]] == 0} continue
+        if {[string match */first_stage* [[lindex [set $segment] end] getName]] && [llength [set $segment]] > 1} {
+            set $segment [concat [lrange [set $segment] 0 end-2] [lindex [set $segment] end] [lindex [set $segment] end-1]]
+            incr moved_stages
+        }
+        break
+    }
     set new [concat $new_core [expr {$latch eq "" ? {} : [list $latch]}] $new_cfg]
     incr after_changes [leaf_changes $new]
     set after_length [expr {$after_length + [chain_length $new]}]
@@ -231,5 +242,5 @@ if {$flop_count != 0} {
     error "scan leaf order: the chains lost or gained $flop_count flops"
 }
 
-puts [format "scan leaf order: leaf changes %d before, %d after; chain length %.0f um before, %.0f um after; %d chain buffers taken off" \
-          $before_changes $after_changes $before_length $after_length $removed]
+puts [format "scan leaf order: leaf changes %d before, %d after; chain length %.0f um before, %.0f um after; %d chain buffers taken off; %d synchronizer first stages moved off a chain end" \
+          $before_changes $after_changes $before_length $after_length $removed $moved_stages]
