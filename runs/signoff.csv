@@ -9,7 +9,7 @@ tarazed_llr,bench_tx_mac_accept_long_pct,70
 tarazed_llr,bench_tx_mac_accept_pct,99
 tarazed_llr,bench_tx_throughput_long_pct,76
 tarazed_llr,bench_tx_throughput_pct,100
-tarazed_llr,cell_area_um2,9989.73
+tarazed_llr,cell_area_um2,9787.36
 tarazed_llr,core_area_um2,43851.1
 tarazed_llr,die_area_um2,45690.3
 tarazed_llr,excepted_endpoints,38
@@ -21,4 +21,4 @@ tarazed_llr,power_mw,100.27
 tarazed_llr,setup_slack_ns,0.043304
 tarazed_llr,synth_cells,48425
 tarazed_llr,timed_endpoints,75117
-tarazed_llr,wire_length_um,786275
+tarazed_llr,wire_length_um,828610
