@@ -103,8 +103,9 @@ reset alone.
      - serious
      - The SRAM clock pins are clocked 40 to 60 ps early inside the skew limit,
        hold repair may use the HB delay cells, and the chains are stitched by
-       location.
-     - runs 003 to 005, hold-fix area by cause (7.13% in run 005)
+       location and then ordered by clock-tree leaf.
+     - runs 003 to 007, hold-fix area by cause (7.13% in run 005; 5.94% in
+       run 007, of which shift paths 0.52%)
    * - R10
      - East of the third pin channel all 1,024 read bits would cross the last
        SRAM on M6, the only horizontal layer over it, which leaves too few
@@ -112,8 +113,8 @@ reset alone.
      - minor
      - The read data of the two eastern pairs goes north on M5 and M7 into the
        TX band, which is at least 65 um tall.
-     - runs 004 and 005: detailed routing clean, 7 gcell edges one track
-       over the global route's reserve (open, see signoff/pending)
+     - runs 004 to 007: detailed routing clean; in run 007 no gcell edge over
+       the global route's reserve (7 in run 005, on M2 above the SRAM row)
    * - R11
      - A 120-byte frame fills its beat and needs a spill beat. The MAC is then
        taken only in alternate cycles, while a rate counted at the PCS still
@@ -251,9 +252,10 @@ The review also found these points tight but sound. They are checked as listed.
      - Checked by
    * - ``pcs_tx_ready`` reaches the T3 clock gates with 10 to 30 ps to spare
        at the slow corner
-     - run 005, slack at SS: met, setup +43.3 ps worst of all paths
+     - run 007 (sign-off run 008), slack at SS: met, setup +45.0 ps worst of
+       all paths
    * - insertion delay meets 350 ps only with LVT clock buffers
-     - run 005: 258.7 ps at SS with LVT tree buffers
+     - run 007: 273.9 ps at SS with LVT tree buffers
    * - sequence wrap against a window of 256
      - ``+test=wrap``
    * - recovery from a lost NAK

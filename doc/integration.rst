@@ -174,8 +174,10 @@ not part of the hand-off, and you must constrain it at the chip level.
 Scan
 ~~~~
 
-The block has 32 chains of about 520 flops each, stitched by location, with
-inputs on ``scan_in`` and outputs on ``scan_out``. A chain may cross from the
+The block has 32 chains of 532 or 533 flops each, stitched by location and then
+ordered by clock-tree leaf, with inputs on ``scan_in`` and outputs on
+``scan_out``. The order inside a chain depends on the layout run, so a test
+program takes it from the netlist of the hand-off. A chain may cross from the
 ``core_clk`` flops to the ``cfg_clk`` flops through a lockup latch, and both
 clock pins must therefore carry the same shift clock. ``scan_en`` selects the
 scan path of all flops and opens all clock gates. ``test_mode`` holds both
@@ -208,7 +210,7 @@ Liberty model carry the top's 4,363 ports.
      - ``func.sdc`` and ``shift.sdc``
    * - hold-fix report
      - hold-fix cells and their area by cause, from ``make measure``
-       (``build/flow/reports/hold_fix_by_cause.txt``; run 005's is in
+       (``build/flow/reports/hold_fix_by_cause.txt``; run 007's is in
        ``runs/``)
 
 The SRAM models are typical only. Timing that rests on them is an estimate,

@@ -392,9 +392,14 @@ Test mode
 
 Scan flops replace all functional flops before the floorplan, and the die is
 sized on the scan netlist. The 32 chains are stitched by location after global
-placement, each from a strip of the die with an equal share of the flops, about
-520 each. Flops that sit side by side on a chain then share a branch of the
-clock tree, which keeps shift-path hold small. A chain may hold both domains,
+placement, each from a strip of the die with an equal share of the flops, 532
+or 533 each. Once the clock tree is built, each chain keeps its flops and its
+ends, but the flops on one leaf net of the tree are brought together: a leaf
+joins the chain where its first flop stood, and keeps the location order
+inside. A shift path then spans two tree branches only where the leaf changes,
+about 1,600 times over all chains against about 7,000 in the location order,
+and only those paths need hold buffers. The chain's end is kept off a
+synchronizer's first stage. A chain may hold both domains,
 and a lockup latch joins its ``core_clk`` part to its ``cfg_clk`` part.
 ``scan_en`` is also the test enable of all clock gates, and ``test_mode`` holds
 both reset synchronizer outputs inactive.
@@ -460,6 +465,16 @@ instead. There it runs east to T3 beside the 1,040-bit TX bus. Over 65 um of
 height, M4 and M6 give 1,354 and 1,016 horizontal tracks, and these 1,552 wires
 take about two thirds of them, which leaves the rest for local wiring. The TX
 band must therefore be at least 65 um tall, and the 75 um band keeps a margin.
+
+The TX band holds more logic than the RX band. At a placement target density
+of 0.55 the placer filled the TX band to that density while parts of the RX
+band stayed half empty, and the strip along the top of the SRAM row, where the
+channel wires fan out under the lowest PCS TX lanes, was packed as full as the
+rest. Global routing then left a few gcell edges on M2 one track over its
+reserve there (runs 002 to 005). The target density is 0.50, and for global
+placement only a partial blockage holds the 14 um strip above the row to 45%;
+it is taken off before legalization. Global routing then ends with no edge
+over its reserve (run 007).
 
 Pins
 ~~~~
