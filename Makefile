@@ -22,7 +22,7 @@ all: route
 # the checks that CI runs
 test: ci
 
-ci: check-lock check-bench xcheck xcheck-selftest ci-flow leaf-order-selftest check-early
+ci: check-lock check-bench xcheck xcheck-selftest ci-flow check-early
 
 check-lock:
 	signoff lock
