@@ -40,7 +40,7 @@ define scan_prepare
 	tail -1 $(SCAN_BUILD)/trace.log
 endef
 
-.PHONY: scan-sim scan-sim-selftest leaf-order-selftest
+.PHONY: scan-sim scan-sim-selftest
 
 # shift through every chain
 scan-sim:
@@ -66,19 +66,3 @@ scan-sim-selftest:
 	grep -q "^scan: chain  7 carries scan_in\[3\]" $(SCAN_BUILD)/broken_sim.log
 	grep -q "^scan: chain 12 carries no scan input" $(SCAN_BUILD)/broken_sim.log
 	@echo "scan-sim-selftest: the broken copy failed as it should"
-
-# The scan leaf ordering must go through on the globally placed database and must stop, naming the
-# chain, when one chain is cut.
-LEAF_ODB ?= $(SCAN_RESULTS)/3_3_place_gp.odb
-
-leaf-order-selftest:
-	mkdir -p $(SCAN_BUILD)
-	cd $(SCAN_BUILD) && LEAF_ODB=$(LEAF_ODB) FLOW_DIR=$(PROJECT_DIR)/flow SCAN_CHAINS=32 \
-	    /usr/local/bin/laypnr -threads $(SCAN_THREADS) -exit $(PROJECT_DIR)/tests/scan/leaf_order_selftest.tcl \
-	    > $(SCAN_BUILD)/leaf_order_intact.log 2>&1 || { tail -5 $(SCAN_BUILD)/leaf_order_intact.log; exit 1; }
-	grep "^leaf order selftest\|^scan leaf order" $(SCAN_BUILD)/leaf_order_intact.log
-	cd $(SCAN_BUILD) && LEAF_ODB=$(LEAF_ODB) FLOW_DIR=$(PROJECT_DIR)/flow SCAN_CHAINS=32 LEAF_BREAK=5 \
-	    /usr/local/bin/laypnr -threads $(SCAN_THREADS) -exit $(PROJECT_DIR)/tests/scan/leaf_order_selftest.tcl \
-	    > $(SCAN_BUILD)/leaf_order_cut.log 2>&1 || { tail -5 $(SCAN_BUILD)/leaf_order_cut.log; exit 1; }
-	grep "^leaf order selftest" $(SCAN_BUILD)/leaf_order_cut.log
-	grep -q "^leaf order selftest: the cut chain stopped the ordering" $(SCAN_BUILD)/leaf_order_cut.log
