@@ -644,6 +644,12 @@ core                187.326 x 234.090 um
 core_area_um2       43,851.1
 =================== ==============================
 
+The core width is a whole number of placement sites (0.054 um) and its height a whole number of rows
+(0.27 um), and a margin of 2.16 um on each side gives the die. The layout settings set this outline
+directly (``DIE_AREA`` and ``CORE_AREA``), so a later netlist change moves the starting utilization and
+not the die. The floorplan prints the utilization that the netlist reaches in the outline, and the
+floorplan check in CI fails a die that differs from it.
+
 .. include:: plan_tx.rst
 
 .. include:: plan_rx.rst

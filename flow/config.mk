@@ -31,10 +31,13 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_A
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 
 # floorplan
-# The die follows from the scan netlist in floorplan.tcl.
+# The outline is frozen (design plan, section RTL freeze). The utilization and aspect are the targets that
+# the floorplan prints against and the floorplan check holds the layout to.
+export DIE_AREA = 0 0 191.646 238.410
+export CORE_AREA = 2.16 2.16 189.486 236.250
+export CORE_MARGIN = 2.16
 export STARTING_UTILIZATION = 0.46
 export CORE_HEIGHT_TO_WIDTH = 1.25
-export CORE_MARGIN = 2.16
 export SRAM_CHANNEL = 10.0
 export TABLE_CHANNEL = 5.0
 export MACRO_HALO = 1.0

@@ -1,7 +1,7 @@
-# Die from the scan netlist
+# Frozen outline
 
 # swap flops first
-# The die is sized on the scan netlist, so the swap comes ahead of the floorplan.
+# The starting utilization is of the scan netlist, so the swap comes ahead of the floorplan.
 source $::env(FLOW_DIR)/scan_swap.tcl
 
 # add up cells and SRAMs
@@ -19,24 +19,15 @@ foreach inst [$block getInsts] {
     }
 }
 
-# size the core
-# The width is rounded to whole sites and the height to whole rows, so the utilization and aspect stay
-# within a few tenths of a percent of their targets.
-foreach library [[ord::get_db] getLibs] {
-    set site [$library findSite $::env(PLACE_SITE)]
-    if {$site ne "NULL"} break
-}
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set utilization $::env(STARTING_UTILIZATION)
-set aspect $::env(CORE_HEIGHT_TO_WIDTH)
-set core_area [expr {($cell_area + $sram_area) / $utilization}]
-set width [expr {round(sqrt($core_area / $aspect) / $site_width) * $site_width}]
-set height [expr {round($width * $aspect / $row_height) * $row_height}]
-set margin $::env(CORE_MARGIN)
-
-set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
-set ::env(DIE_AREA) [list 0 0 [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]
-puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um, utilization %.2f%%, aspect %.4f" \
-          $cell_area $sram_area $width $height [expr {100 * ($cell_area + $sram_area) / $width / $height}] \
+# print the starting utilization
+# The outline is fixed, so a netlist change moves the utilization, not the die.
+lassign $::env(DIE_AREA) die_x0 die_y0 die_x1 die_y1
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+set width [expr {$core_x1 - $core_x0}]
+set height [expr {$core_y1 - $core_y0}]
+set utilization [expr {100 * ($cell_area + $sram_area) / $width / $height}]
+puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um, aspect %.4f" \
+          $cell_area $sram_area [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $width $height \
           [expr {$height / $width}]]
+puts [format "floorplan: starting utilization %.2f%% (target %.0f%%)" $utilization \
+          [expr {100 * $::env(STARTING_UTILIZATION)}]]

@@ -6,6 +6,7 @@ import glob
 import os
 import re
 import sys
+import tomllib
 
 
 def read_settings(path):
@@ -85,6 +86,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--config", default=os.path.join(os.path.dirname(__file__), "..", "flow", "config.mk"))
+    parser.add_argument("--limits", default=os.path.join(os.path.dirname(__file__), "..", "signoff",
+                                                         "tarazed_llr.limits.toml"))
     parser.add_argument("--chains", action="store_true", help="require stitched scan chains")
     parser.add_argument("--legal", action="store_true", help="the cells are legalized, so hold them to the keep-outs")
     arguments = parser.parse_args()
@@ -102,8 +105,21 @@ def main():
         if not condition:
             failures.append(message)
 
-    # core from the die and its margin, held against the rows
+    # frozen outline
+    # The die must equal the settings' DIE_AREA, and its area must lie in the bounds of the locked goal.
     die = [value / dbu for value in design["die"]]
+    frozen = [float(value) for value in settings["DIE_AREA"].split()]
+    check(all(abs(a - b) < 1e-3 for a, b in zip(die, frozen)),
+          f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, frozen outline {frozen[2] - frozen[0]:.3f} x "
+          f"{frozen[3] - frozen[1]:.3f} um")
+    with open(arguments.limits, "rb") as limits_file:
+        goals = [goal for goal in tomllib.load(limits_file).get("goal", []) if goal.get("figure") == "die_area_um2"]
+    die_area = (die[2] - die[0]) * (die[3] - die[1])
+    check(len(goals) == 1 and goals[0]["min"] <= die_area <= goals[0]["max"],
+          f"die area {die_area:.1f} um2, frozen bounds "
+          + (f"{goals[0]['min']} to {goals[0]['max']}" if len(goals) == 1 else "not found in the limits"))
+
+    # core from the die and its margin, held against the rows
     margin = float(settings["CORE_MARGIN"])
     core = [die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin]
     row_boxes = []
