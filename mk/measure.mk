@@ -53,6 +53,4 @@ measure-utilization:
 
 # layout picture for the documents
 layout-picture:
-	DEF=$(MEASURE_RESULTS)/6_final.def PICTURE=$(PROJECT_DIR)/doc/layout.png \
-	    ROUTING_PICTURE=$(PROJECT_DIR)/doc/layout_routing.png QT_QPA_PLATFORM=offscreen \
-	    openroad -exit $(PROJECT_DIR)/scripts/layout_picture.tcl
+	python3 $(PROJECT_DIR)/scripts/layout_picture.py $(MEASURE_RESULTS)/6_final.def $(PROJECT_DIR)/doc/layout.png
