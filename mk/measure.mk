@@ -35,10 +35,31 @@ measure-clock-tree:
 	exit $$status
 
 # hold-fix cells by cause
+# Each corner and mode is timed in its own session, three at a time. A SPEF name may hold {corner}, which
+# is replaced by SS, TT or FF.
+HOLD_FIX_SPEF ?= $(MEASURE_SPEF)
+HOLD_FIX_PATHS ?= $(FLOW_BUILD)/reports/hold_fix_paths
+HOLD_FIX_CELLS ?= $(FLOW_BUILD)/reports/hold_fix_cells.txt
 measure-hold-fix:
-	NETLIST=$(MEASURE_NETLIST) SDC=$(PROJECT_DIR)/constraints/func.sdc REPORT=$(HOLD_FIX_REPORT) \
-	    sta -no_splash -exit $(PROJECT_DIR)/scripts/hold_fix.tcl 2>&1 | grep -v "^Warning" > $(HOLD_FIX_REPORT).log; \
-	    cat $(HOLD_FIX_REPORT).log; grep -q "^hold fix: pass" $(HOLD_FIX_REPORT).log
+	@mkdir -p $(HOLD_FIX_PATHS); rm -f $(HOLD_FIX_PATHS)/hold_fix_paths_*.txt $(HOLD_FIX_PATHS)/*.log $(HOLD_FIX_REPORT); status=0; \
+	for mode in func shift; do \
+	    pids=""; \
+	    for corner in SS TT FF; do \
+	        echo "hold fix: timing $$corner $$mode"; \
+	        CORNER=$$corner MODE=$$mode NETLIST=$(MEASURE_NETLIST) SPEF=$(subst {corner},$$corner,$(HOLD_FIX_SPEF)) \
+	            SDC=$(PROJECT_DIR)/constraints/$$mode.sdc PATHS=$(HOLD_FIX_PATHS)/hold_fix_paths_$${corner}_$$mode.txt \
+	            sta -no_splash -exit $(PROJECT_DIR)/scripts/hold_fix_paths.tcl \
+	            > $(HOLD_FIX_PATHS)/$${corner}_$$mode.log 2>&1 & \
+	        pids="$$pids $$!"; \
+	    done; \
+	    for pid in $$pids; do wait $$pid || status=1; done; \
+	done; \
+	grep -h "^hold fix paths" $(HOLD_FIX_PATHS)/*.log; \
+	if [ $$status -ne 0 ]; then echo "hold fix: FAIL, a timing session failed"; exit 1; fi; \
+	PATHS_DIR=$(HOLD_FIX_PATHS) REPORT=$(HOLD_FIX_REPORT) CELLS=$(HOLD_FIX_CELLS) \
+	    sta -no_splash -exit $(PROJECT_DIR)/scripts/hold_fix.tcl > $(HOLD_FIX_REPORT).log 2>&1; \
+	status=$$?; cat $(HOLD_FIX_REPORT).log; \
+	[ $$status -eq 0 ] && grep -q "^hold fix: pass" $(HOLD_FIX_REPORT).log
 
 # SLVT share of the cells
 measure-slvt:
