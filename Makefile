@@ -56,6 +56,6 @@ signoff-early:
 signoff-full:
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full
 
-# hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of both modes
+# hand-off views from the final database, each checked in a session of its own
 handoff: route
 	$(MAKE) views

@@ -8,6 +8,12 @@ import sys
 
 TOP = "tarazed_llr"
 SUFFIXES = [".gds", ".lef", "_ss.lib", "_tt.lib", "_ff.lib", ".v", ".spef", "_func.sdc", "_shift.sdc"]
+CORNERS = ["ss", "tt", "ff"]
+MODES = ["func", "shift"]
+WRAPPED_PINS = ["mac_tx_valid", "mac_tx_data[0]", "pcs_tx_ready", "fec_rx_valid", "fec_rx_data[0]",
+                "mac_tx_ready", "pcs_tx_valid", "pcs_tx_data[0]", "mac_rx_valid", "mac_rx_data[0]"]
+WARNING = re.compile(r"warning", re.I)
+ERROR = re.compile(r"^\s*\[?error", re.I)
 
 
 def netlist_ports(path):
@@ -67,9 +73,186 @@ def compare(kind, names, ports):
     return not missing and not extra and len(names) == len(ports)
 
 
+def lef_outline(path):
+    for line in open(path):
+        match = re.match(r"\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)", line)
+        if match:
+            return float(match.group(1)), float(match.group(2))
+    return None
+
+
+def check_gds(path, lef, ports):
+    try:
+        import klayout.db
+    except ImportError:
+        print("views: FAIL the klayout module is missing, so the GDS was not read")
+        return False
+    layout = klayout.db.Layout()
+    layout.read(path)
+    tops = [cell.name for cell in layout.top_cells()]
+    if tops != [TOP]:
+        print("views: FAIL the GDS has top cells %s, not %s alone" % (tops, TOP))
+        return False
+    box = layout.cell(TOP).dbbox()
+    outline = lef_outline(lef)
+    size = (round(box.width(), 3), round(box.height(), 3))
+    print("views: GDS outline %.3f x %.3f um, LEF %s" % (size[0], size[1], outline and "%.3f x %.3f um" % outline))
+    passed = outline is not None and abs(size[0] - outline[0]) < 0.001 and abs(size[1] - outline[1]) < 0.001
+    if not passed:
+        print("views: FAIL the GDS outline differs from the LEF's")
+
+    # collect the pin labels
+    labels = set()
+    for index in layout.layer_indexes():
+        shapes = layout.cell(TOP).begin_shapes_rec(index)
+        shapes.shape_flags = klayout.db.Shapes.STexts
+        while not shapes.at_end():
+            labels.add(shapes.shape().text_string)
+            shapes.next()
+    return compare("GDS labels", sorted(labels & set(ports)), ports) and passed
+
+
+def read_session(path, marker, done):
+    """Lines of a session log from its marker on, and whether it reached its last line."""
+    if not os.path.isfile(path):
+        print("views: FAIL %s is missing" % path)
+        return None, False
+    lines = open(path, errors="replace").read().splitlines()
+    starts = [number for number, line in enumerate(lines) if line.startswith(marker)]
+    if not starts:
+        print("views: FAIL %s never reached '%s'" % (path, marker))
+        return None, False
+    kept = lines[starts[0]:]
+    finished = any(line.startswith(done) for line in kept)
+    if not finished:
+        print("views: FAIL %s stops before '%s'" % (path, done))
+    return kept, finished
+
+
+def read_results(path, key_words):
+    """Result lines keyed by their first words; None where the file is missing or a line is unparsed."""
+    if not os.path.isfile(path):
+        print("views: FAIL %s is missing" % path)
+        return None
+    results = {}
+    for line in open(path):
+        words = line.split()
+        if len(words) == key_words + 1 and words[-1] == "none":
+            results[tuple(words[:key_words])] = None
+            continue
+        if len(words) != key_words + 3 or not re.match(r"^-?[0-9.]+$", words[-1]):
+            print("views: FAIL %s has an unparsed line: %s" % (path, line.rstrip()))
+            return None
+        results[tuple(words[:key_words])] = (words[-3], words[-2], words[-1])
+    return results
+
+
+def check_wrappers(folder, corners):
+    passed = True
+    for corner in corners:
+        log, finished = read_session(os.path.join(folder, "wrapper_%s.log" % corner), "wrapper: reading", "wrapper: done")
+        if log is None:
+            passed = False
+            continue
+        for line in log:
+            if WARNING.search(line) or ERROR.search(line) or "FAIL" in line:
+                print("views: FAIL wrapper at %s: %s" % (corner.upper(), line))
+                passed = False
+        passed &= finished
+        results = read_results(os.path.join(folder, "wrapper_%s.txt" % corner), 3)
+        if results is None:
+            passed = False
+            continue
+        count = 0
+        for pin in WRAPPED_PINS:
+            for delay in ("max", "min"):
+                found = results.get((corner.upper(), delay, pin))
+                if found is None:
+                    print("views: FAIL wrapper at %s has no %s path through %s" % (corner.upper(), delay, pin))
+                    passed = False
+                else:
+                    count += 1
+        print("views: wrapper at %s timed %d of %d paths through the block" % (corner.upper(), count, 2 * len(WRAPPED_PINS)))
+    return passed
+
+
+def check_setup_lines(log):
+    """The constraint check's findings, between its two markers."""
+    start = log.index("sdc timing: checking the constraints") if "sdc timing: checking the constraints" in log else None
+    end = log.index("sdc timing: reporting paths") if "sdc timing: reporting paths" in log else None
+    if start is None or end is None:
+        return None, log
+    return log[start + 1:end], log[:start] + log[end:]
+
+
+def check_timing(folder, modes):
+    passed = True
+    for mode in modes:
+        sessions = {}
+        for kind in ("project", "handoff"):
+            log, finished = read_session(os.path.join(folder, "timing_%s_%s.log" % (mode, kind)),
+                                         "sdc timing: reading the block", "sdc timing: done")
+            passed &= finished
+            if log is None:
+                sessions = None
+                break
+            findings, rest = check_setup_lines(log)
+            if findings is None:
+                print("views: FAIL %s %s constraints were never checked" % (mode, kind))
+                passed = False
+            for line in rest:
+                if WARNING.search(line) or ERROR.search(line):
+                    print("views: FAIL %s with the %s constraints: %s" % (mode, kind, line))
+                    passed = False
+            results = read_results(os.path.join(folder, "timing_%s_%s.txt" % (mode, kind)), 3)
+            if results is None:
+                sessions = None
+                passed = False
+                break
+            sessions[kind] = (findings or [], results)
+            print("views: %s with the %s constraints read with %d warnings outside the constraint check" %
+                  (mode, kind, sum(1 for line in rest if WARNING.search(line))))
+        if not sessions:
+            passed = False
+            continue
+
+        # compare the constraint checks
+        project_findings, project = sessions["project"]
+        handoff_findings, handoff = sessions["handoff"]
+        if project_findings != handoff_findings:
+            for line in sorted(set(handoff_findings) ^ set(project_findings))[:10]:
+                side = "hand-off" if line in handoff_findings else "project"
+                print("views: FAIL %s constraint check differs, only the %s constraints give: %s" % (mode, side, line))
+            passed = False
+
+        # compare the worst paths
+        for corner in ("SS", "FF"):
+            for delay in ("max", "min"):
+                if project.get((corner, delay, "all")) is None:
+                    print("views: FAIL %s %s %s has no worst path" % (mode, corner, delay))
+                    passed = False
+        for key in sorted(set(project) | set(handoff)):
+            if project.get(key, "missing") != handoff.get(key, "missing"):
+                print("views: FAIL %s %s %s %s: project %s, hand-off %s" % ((mode,) + key + (project.get(key, "missing"),
+                                                                                       handoff.get(key, "missing"))))
+                passed = False
+        for corner in ("SS", "TT", "FF"):
+            for delay, check in (("max", "setup"), ("min", "hold")):
+                found = project.get((corner, delay, "all"))
+                if found and found == handoff.get((corner, delay, "all")):
+                    print("views: %s %s worst %s %s to %s, %s ps, same with both" % (mode, corner, check, *found))
+        print("views: %s compared %d worst paths" % (mode, len(project)))
+    return passed
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder")
+    parser.add_argument("--wrapper-results", help="folder of the wrapper sessions' logs and results")
+    parser.add_argument("--timing-results", help="folder of the constraint sessions' logs and results")
+    parser.add_argument("--corners", nargs="+", default=CORNERS)
+    parser.add_argument("--modes", nargs="+", default=MODES)
+    parser.add_argument("--no-gds", action="store_true", help="leave the GDS unread")
     arguments = parser.parse_args()
     passed = True
 
@@ -115,6 +298,18 @@ def main():
         if '*DESIGN "%s"' % TOP not in head:
             print("views: FAIL the SPEF is not of design %s" % TOP)
             passed = False
+
+    # read the layout
+    if arguments.no_gds:
+        print("views: the GDS was not read")
+    else:
+        passed &= check_gds(os.path.join(arguments.folder, TOP + ".gds"), os.path.join(arguments.folder, TOP + ".lef"), ports)
+
+    # judge the sessions
+    if arguments.wrapper_results:
+        passed &= check_wrappers(arguments.wrapper_results, arguments.corners)
+    if arguments.timing_results:
+        passed &= check_timing(arguments.timing_results, arguments.modes)
 
     print("VIEWS PASS" if passed else "VIEWS FAIL")
     return 0 if passed else 1
