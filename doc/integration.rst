@@ -1,11 +1,12 @@
-Integration notes
+Integration guide
 =================
 
-tarazed-llr is delivered as a hard block, ``tarazed_llr``, and you place one
-copy for each of the NIC's eight ports. Each copy sits between the port's MAC
-and its PCS and FEC decoder, runs on the port's ``core_clk``, and is set up
-over AXI4-Lite on ``cfg_clk``. The ports and registers are specified in the
-Interface specification, and the floorplan, clocking and budgets in the Design
+``tarazed_llr`` is the link-level retry engine of one 800G port, delivered as a
+hard block in ASAP7. You place one copy for each of the NIC's eight ports,
+between the port's MAC on the west and its PCS and FEC decoder on the east. The
+block runs on the port's ``core_clk`` at 1,062.5 MHz and is set up over
+AXI4-Lite on ``cfg_clk``. Its ports and registers are specified in the
+Interface specification, and its floorplan, clocking and budgets in the Design
 plan.
 
 Instantiating the block
@@ -83,12 +84,42 @@ layout.
      .scan_out        (port_scan_out)
    );
 
-Place the block with its west edge toward the MAC and its east edge toward the
-PCS. The MAC and PCS pins of each lane sit at the same height on the two edges,
-TX in the lower band and RX in the upper one. The AXI4-Lite pins, clocks and
-resets are in the middle of the north edge, and the scan pins are on the south
-edge. Signals inside the block use M1 to M7 and its power mesh takes M8 and M9.
-Plan no chip wiring over it.
+Pins
+----
+
+The die is 191.646 x 238.410 um. Place the block with its west edge toward the
+MAC and its east edge toward the PCS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+   * - west
+     - MAC TX, MAC RX
+     - 2,090
+     - M4, M6
+   * - east
+     - PCS TX, FEC RX
+     - 2,091
+     - M4, M6
+   * - north
+     - AXI4-Lite, ``core_clk``, ``cfg_clk``, ``core_rst_n``, ``cfg_rst_n``
+     - 116
+     - M5, M7
+   * - south
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - 66
+     - M5, M7
+
+The MAC and PCS pins of each lane sit at the same height on the two edges, TX
+in the lower band and RX in the upper one, in lane order. The pins alternate
+between M4 and M6 about 71 nm apart, so route to them on those layers from
+straight ahead. The north pins sit over the middle of the edge with the clocks
+at the centre. Signals inside the block use M1 to M7 and the power mesh takes
+M8 and M9, so plan no chip wiring over the block.
 
 Clocks
 ------
@@ -97,55 +128,77 @@ Clocks
    :header-rows: 1
 
    * - Pin
+     - Mode
      - Frequency
-     - What the chip must give
+     - What you must give
    * - ``core_clk``
-     - 1,062.5 MHz
-     - the port's core clock from the NIC core PLL, the same clock as the MAC
-       and PCS
+     - functional
+     - 1,062.5 MHz (941.176 ps)
+     - the port's core clock from the NIC core PLL, the clock of the MAC and
+       the PCS too
    * - ``cfg_clk``
+     - functional
      - 531.25 MHz
      - ``core_clk`` divided by 2 from the same PLL, with rising edges within
        25 ps of ``core_clk`` at the block's pins
-   * - both, scan shift
+   * - ``core_clk`` and ``cfg_clk``
+     - scan shift
      - 100 MHz
-     - the test controller's shift clock on both pins
+     - the test controller's ``shift_clk`` on both pins
 
-The block has no synchronizers between its clocks or at its ports. The MAC, the
-PCS and the decoder must therefore run on the same ``core_clk``, and the
-AXI4-Lite manager on ``cfg_clk``. Each clock tree inside the block reaches its
-sinks within 350 ps, and the two trees lie within 50 ps of each other. The
-Liberty views carry that insertion delay. Balance the chip's tree so that the
-MAC, the PCS and the manager see their clocks at the block's mean arrival,
-because the port budgets are counted from there.
+The two functional clocks are synchronous, and the block has no synchronizers
+between them or at its ports. The MAC, the PCS and the decoder must therefore
+run on the same ``core_clk``, and the AXI4-Lite manager on ``cfg_clk``. The
+constraints add the 25 ps of edge alignment to the uncertainty of every path
+between the two clocks.
+
+Inside the block each tree reaches its registers within 350 ps, the two trees
+lie within 50 ps of each other, and the skew is at most 80 ps in each domain.
+The SRAM clock pins are clocked 40 to 60 ps ahead of their neighbours on
+purpose. The Liberty views carry the insertion delay. Balance the chip's tree
+so that the MAC, the PCS and the AXI4-Lite manager see their clocks at the
+block's mean arrival, because the port budgets are counted from there.
 
 Resets
 ------
 
-``core_rst_n`` resets the datapaths, the replay buffer and the event counters.
-``cfg_rst_n`` resets the control registers and is the ``ARESETn`` of the
-AXI4-Lite interface. Connect it to the manager's reset. Both are asynchronous,
-active low and synchronized inside. Keep the clocks running while a reset is
-low, and hold each reset for at least its minimum length from the Interface
-specification, section Minimum reset length. A reset controller that holds both
-pins low for eight ``core_clk`` cycles meets both. The resets may be asserted
-and released in either order.
+.. list-table::
+   :header-rows: 1
 
-``mac_tx_ready``, ``pcs_tx_valid`` and ``mac_rx_valid`` fall at the second
-``core_clk`` edge after ``core_rst_n`` falls, when the block's ``core_clk``
-domain enters reset. Because they change only at ``core_clk`` edges, the MAC
-and PCS can keep running. A beat taken before that edge is taken by logic that
-is not yet in reset, and its frame is lost like any frame in flight at a reset.
-The AXI4-Lite ready and valid outputs fall with ``cfg_rst_n`` itself, within
-470 ps of the pin.
+   * - Pin
+     - Resets
+     - Minimum low time
+   * - ``core_rst_n``
+     - the datapaths, the replay buffer and the event counters
+     - 4 ``core_clk`` cycles
+   * - ``cfg_rst_n``
+     - the control registers; it is the ``ARESETn`` of AXI4-Lite
+     - 4 ``cfg_clk`` cycles (8 ``core_clk`` cycles)
+
+Both resets are asynchronous, active low and synchronized inside by two flops.
+Keep the clocks running while a reset is low. A shorter pulse than the minimum
+may be missed or may reset the domain. A reset controller that holds both pins
+low for eight ``core_clk`` cycles meets both, and the two may be asserted and
+released in either order. Connect ``cfg_rst_n`` to the reset of the AXI4-Lite
+manager.
+
+``mac_tx_ready``, ``pcs_tx_valid`` and ``mac_rx_valid`` fall just after the
+second ``core_clk`` edge after ``core_rst_n`` falls, when the block's
+``core_clk`` domain enters reset. Because they change only at ``core_clk``
+edges, the MAC and the PCS can keep running. A beat taken before that edge is
+taken by logic that is not yet in reset, and its frame is lost like any frame
+in flight at a reset. The AXI4-Lite ready and valid outputs fall with
+``cfg_rst_n`` itself, within 470 ps of the pin.
 
 After ``core_rst_n`` the block restarts the link on its own. ``mac_tx_ready``
-stays low until the peer answers the block's RESTART, and the RESTART is sent
-again every ``REPLAY_TIMEOUT`` cycles until it does. With no peer on the link
-the MAC therefore waits, and the live bit of ``STATUS`` reads 0.
+stays low until the peer answers the block's RESTART frame, which is sent again
+every ``REPLAY_TIMEOUT`` cycles until it is answered. With no peer on the link
+the MAC waits, and the live bit of ``STATUS`` reads 0. What a reset of one
+domain alone does is given in the Interface specification, section Reset of
+one domain alone.
 
-Modes and constraints
----------------------
+Modes
+-----
 
 .. list-table::
    :header-rows: 1
@@ -153,87 +206,211 @@ Modes and constraints
    * - Mode
      - ``scan_en``
      - ``test_mode``
-     - Constraints
+     - Hand-off constraints
    * - functional
      - 0
      - 0
-     - ``constraints/func.sdc``
+     - ``tarazed_llr_func.sdc``
    * - scan shift
      - 1
      - 1
-     - ``constraints/shift.sdc``
+     - ``tarazed_llr_shift.sdc``
 
-In functional mode the block's inputs and outputs are timed against the port
-budgets of the Design plan, section Budgets, counted from the mean clock
-arrival at the block's registers. Your side of each path must fit in the rest
-of the period. The east outputs are timed into 10 fF and the other outputs into
-4 fF. Where a chip wire would add more load, put a buffer next to the pin.
 Only scan shift is constrained for test. The capture cycle of a scan test is
 not part of the hand-off, and you must constrain it at the chip level.
 
-Scan
-~~~~
+The block has 32 chains of 532 or 533 flops, with inputs on ``scan_in`` and
+outputs on ``scan_out``. They are stitched by location and then ordered by
+clock-tree leaf, so the order inside a chain changes with every layout, and a
+test program must take it from the hand-off netlist. A chain may cross from
+the ``core_clk`` flops to the ``cfg_clk`` flops through a lockup latch, so both
+clock pins must carry the same shift clock. ``scan_en`` selects the scan path
+of every flop and opens every clock gate. ``test_mode`` holds both reset
+synchronizers inactive and must be tied low in functional mode. ``scan_out``
+is 0 in the RTL and is driven by the chains only in the netlist.
 
-The block has 32 chains of 532 or 533 flops each, stitched by location and then
-ordered by clock-tree leaf, with inputs on ``scan_in`` and outputs on
-``scan_out``. The order inside a chain depends on the layout run, so a test
-program takes it from the netlist of the hand-off. A chain may cross from the
-``core_clk`` flops to the ``cfg_clk`` flops through a lockup latch, and both
-clock pins must therefore carry the same shift clock. ``scan_en`` selects the
-scan path of all flops and opens all clock gates. ``test_mode`` holds both
-reset synchronizers inactive and must be tied low in functional mode.
-``scan_out`` is 0 in the RTL and is driven by the chains only in the netlist.
+Port budgets
+------------
+
+Each budget is the input or output delay that the block allows outside it,
+counted from the mean clock arrival at the block's registers. Your side of each
+path must fit in it, and the block assumes no more than the minimum delay on
+your side for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Clock
+     - Maximum delay (ps)
+     - Minimum delay (ps)
+   * - MAC, west
+     - functional
+     - ``core_clk``
+     - 380
+     - 0
+   * - PCS and FEC decoder, east
+     - functional
+     - ``core_clk``
+     - 470
+     - 0
+   * - AXI4-Lite, north
+     - functional
+     - ``cfg_clk``
+     - 1,030
+     - 0
+   * - ``scan_in``, ``scan_out``
+     - functional
+     - ``core_clk``
+     - 470
+     - 0
+   * - ``scan_in``, ``scan_out`` and every functional port
+     - scan shift
+     - ``shift_clk``
+     - 4,000
+     - 0
+
+A minimum delay of 0 means that the block meets hold with your side adding
+nothing, so a chip wire or register with a positive hold delay only adds
+margin. The reset pins have no clocked budget. Each must reach its
+synchronizer within 470 ps inside the block, and ``cfg_rst_n`` must reach the
+AXI4-Lite ready and valid outputs within 1,500 ps including the 1,030 ps
+outside (4,470 ps in scan shift).
+
+The budgets assume these drivers and loads at the pins. Where a chip wire adds
+more load, put a buffer next to the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Driver
+     - Load (fF)
+   * - east inputs and outputs
+     - BUFx4_ASAP7_75t_R
+     - 10
+   * - every other port
+     - BUFx2_ASAP7_75t_R
+     - 4
+
+Power
+-----
+
+The block has one supply, ``VDD`` (0.7 V typical), and its ground ``VSS``.
+Both pins are the M9 straps of the mesh that covers the whole block, 1.6 um
+wide at a 20 um pitch on M8 and M9. Join the chip grid to them over the full
+area, not only at the edge.
+
+The block is held to 2% static IR drop on each rail, measured from its M9
+pins. Run 007 reads 1.50% on ``VDD``, at the typical corner with the standard
+cells' power from the workload run, 5 mW for each replay SRAM and 1.5 mW for
+the frame table. The drop in the chip grid down to the M9 pins comes on top of
+it and must fit in the chip's share of the budget.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds these views from the routed database into
-``build/views`` and checks that each is present and that the LEF and every
-Liberty model carry the top's 4,363 ports.
+``build/views``.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - the layout, with the SRAMs merged in
-   * - LEF
+   * - ``tarazed_llr.gds``
+     - the layout, with the standard cells merged in (the SRAMs are abstracts in
+       the kit and have no layout)
+   * - ``tarazed_llr.lef``
      - outline, pins and obstructions for placement and routing at the chip
-   * - Liberty
-     - timing models of the functional mode at SS 0.63 V 100 C, TT and FF
-   * - netlist
+   * - ``tarazed_llr_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing models of the functional mode at SS (0.63 V, 100 C), TT and FF
+   * - ``tarazed_llr.v``
      - Verilog of the routed block, with the scan chains
-   * - SPEF
-     - parasitics of the routed block, from one set of extraction rules
-   * - SDC
-     - ``func.sdc`` and ``shift.sdc``
-   * - hold-fix report
-     - hold-fix cells and their area by cause, from ``make measure``
-       (``build/flow/reports/hold_fix_by_cause.txt``; run 007's is in
-       ``runs/``)
+   * - ``tarazed_llr.spef``
+     - parasitics of the routed block
+   * - ``tarazed_llr_func.sdc``, ``tarazed_llr_shift.sdc``
+     - the block's constraints of both modes, standing alone
 
-The SRAM models are typical only. Timing that rests on them is an estimate,
-even in the slow and fast Liberty views.
+The same target checks each view in a session of its own. A small wrapper
+(``tests/cases/views_wrapper.v``) registers five inputs and five outputs of the
+block on ``core_clk``, and it is linked and timed with the LEF and each
+Liberty model in turn. The netlist and SPEF are read with each hand-off SDC
+and timed at SS, TT and FF, and the worst setup and hold paths of every
+interface must equal those of the project's own constraints, with no warning.
+The GDS must have the LEF's outline and a label for every port.
 
-Note these limits of the views. All three Liberty models rest on the one
-extracted SPEF, since ASAP7 has one set of RC rules. They include the block's
-own clock uncertainty and 5% derate, so a chip that applies its own counts
-them twice, which errs on the safe side. They cover the functional mode only.
-The LEF blocks every layer up to M9 over the whole outline, and its supply
-pins are the M9 straps. The SDC files source the sign-off command's helper
-(``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, so you need that file, or
-a procedure of that name, to read them.
+Note these limits of the views. All three Liberty models and the SPEF rest on
+one set of extraction rules, since ASAP7 has only one. The models include the
+block's own clock uncertainty and 5% derate, so a chip that applies its own
+counts them twice, which errs on the safe side. They cover the functional mode
+only. The LEF blocks every layer up to M9 over the whole outline.
 
-Power
------
+Using the stand-alone constraints
+---------------------------------
 
-The block's ``VDD`` and ``VSS`` pins are on M9, on the mesh that covers the
-whole block. Join the chip grid to them over the full area, not only at the
-edge. The block is held to 2% static IR drop on each rail, measured from its M9
-pins. The drop in the chip grid down to those pins comes on top of it and must
-fit in the chip-level budget. The SRAM power used in the block's analysis is
-given in the Design plan, section Power grid.
+The hand-off SDCs are generated from the project's constraints and the final
+layout, and each says so in its first lines, with the layout that it came
+from. They need nothing but the timer. Read them with the netlist and the SPEF
+and propagated clocks, as in this OpenSTA example, after the cell and SRAM
+libraries of each corner::
+
+    read_verilog tarazed_llr.v
+    link_design tarazed_llr
+    read_spef tarazed_llr.spef
+    read_sdc tarazed_llr_func.sdc
+    report_checks -path_delay min_max
+
+Each port budget counts from a reference pin, the clock pin of the register
+whose arrival lies nearest the mean arrival of the block's registers at every
+corner. The comment above each reference gives that mean and the pin's own
+arrival at SS, TT and FF. Use those figures when you set your own side of a
+path against the budget with the Liberty models, whose internal pins you do
+not see. Sign-off times one corner a session and takes the register nearest
+the mean at that corner, so its reference may be a different register, with an
+arrival that differs from the one in the file by the offset the comment shows.
+
+Typical-only SRAM views
+-----------------------
+
+The nine SRAMs have a typical Liberty view only, which serves every corner
+with a 10% derate in place of the cells' 5%. The following therefore rest on
+it and are estimates:
+
+* the SRAM read and write paths inside the block, in every Liberty model,
+  and the block's setup and hold figures where those paths bind
+* the SRAM power in the block's power and static IR figures
+* the SRAM hold repair at FF
+
+Limits of the block
+-------------------
+
+The block moves a beat per cycle in each direction, with a TX latency of 4
+cycles and an RX latency of 5. Two TX rates fall short of that on the 240 ns
+ACK loop, because 256 replay rows cannot hold the loop and a long frame at
+once. They are being measured again on the reworked TX, so the table leaves
+their figures open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic, 240 ns loop
+     - Rate
+     - Measured as
+   * - frames of 1,518 to 9,216 bytes, TX
+     -
+     - share of the beats
+   * - short frames both ways, MAC TX
+     -
+     - share of the cycles in which the MAC is taken
+
+Hold-fix cells by cause
+-----------------------
+
+The hold-fix report gives the hold-fix cells and their area by cause, from
+``make measure`` (``build/flow/reports/hold_fix_by_cause.txt``; run 007's is
+in ``runs/``).
 
 The MAC
 -------
