@@ -132,8 +132,8 @@ Not checked, and weak points
 
 * Shift mode times only the flops whose clock reaches them through no clock gate, for the reason
   above. Shift paths are therefore classed by their scan-input end in functional mode, and the
-  binding table shows FF func for them. The shift-mode hold figures of the sign-off run rest on the
-  same view of the clock gates.
+  binding table shows FF func for them. This is the view of the project's own script; how the sign-off
+  command times the flops behind such gates in shift mode was not looked into here.
 * The worst slack through most hold-fix cells is large: 5,402 of the port-input cells and 726 of the
   other paths have 30 ps or more at FF func. Hold repair ran on placement estimates with a 5 ps margin
   and 10 ps more uncertainty at the port registers. The rows count the cells that repair placed, not
