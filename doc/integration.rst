@@ -408,9 +408,68 @@ their figures open.
 Hold-fix cells by cause
 -----------------------
 
-The hold-fix report gives the hold-fix cells and their area by cause, from
-``make measure`` (``build/flow/reports/hold_fix_by_cause.txt``; run 007's is
-in ``runs/``).
+Hold repair adds 8,580 cells (581.2 um2) to the block, 5.94% of its 9,787.4 um2
+of standard cells, against the specification's limit of 8%. Each cell is
+counted under the cause of its worst hold path, the path through it with the
+smallest hold slack over SS, TT and FF in both modes. ``make measure`` writes
+the table (``build/flow/reports/hold_fix_by_cause.txt``) and every cell's class,
+corner, mode, slack and path ends (``hold_fix_cells.txt`` beside it) from the
+routed layout with extracted parasitics. The figures are of run 007.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Cells
+     - Area (um2)
+     - Share of standard-cell area (%)
+   * - port inputs
+     - 6,904
+     - 481.7
+     - 4.92
+   * - shift paths between tree branches
+     - 737
+     - 44.3
+     - 0.45
+   * - other paths
+     - 745
+     - 43.4
+     - 0.44
+   * - SRAM inputs
+     - 132
+     - 7.7
+     - 0.08
+   * - ``cfg_clk`` meeting ``core_clk``
+     - 33
+     - 2.3
+     - 0.02
+   * - no timed hold path
+     - 29
+     - 1.7
+     - 0.02
+   * - total
+     - 8,580
+     - 581.2
+     - 5.94
+
+The fast corner binds every timed cell, 8,520 in functional mode and 31 in
+shift mode. Shift paths are counted by their scan-input end. The project's
+script finds them in functional mode because, with the scan enable asserted,
+the clock-gate models pass only the falling edge of ``shift_clk``. The other
+paths include 155 cells (9.0 um2) on paths to output ports. The cells with no
+timed path are buffers on the ``scan_en`` net, which is constant in both
+modes, and one buffer on ``core_rst_n``, whose hold is not checked.
+
+The port budgets give every input a minimum delay of 0 ps from the mean clock
+arrival at the registers, so hold repair assumes that data can change at the
+clock edge. That assumption costs the port-input row: 6,904 cells and
+481.7 um2, which is 4.92% of the standard-cell area and 83% of the hold-fix
+area. Nearly all of them are on ``mac_tx_data`` (3,988) and ``fec_rx_data``
+(2,703). Many have slack to spare at the fast corner (5,402 of them 30 ps or
+more), because repair worked on placement estimates with a 5 ps margin and
+10 ps more uncertainty at the port registers. If your chip can guarantee a
+larger minimum input delay at the MAC and PCS ports, most of this row can go,
+but only when the block is laid out again with that delay in its constraints.
 
 The MAC
 -------
