@@ -82,3 +82,11 @@ export HOLD_SLACK_MARGIN = 5
 # Only filler cells go into the routed rows, since decap cells bring M1 shapes that can break spacing to
 # wires laid before them.
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+
+# post-route ECO
+# The ECO times both modes at SS, TT and FF on extracted wires, so it adds the typical libraries. It
+# keeps the margins of timing repair there. Its extraction reads hold at FF within 2 ps of sign-off's
+# (lower on port inputs, up to 0.7 ps higher on shift paths), so 5 ps leaves over 4 ps at sign-off.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 5
