@@ -28,7 +28,7 @@ ORFS = $(MAKE) -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
     -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 LAYPNR = /usr/local/bin/laypnr -threads $(FLOW_THREADS) -exit
 
-.PHONY: synth floorplan place route ci-flow eqcheck flow-clean FORCE
+.PHONY: synth floorplan place eco route ci-flow eqcheck flow-clean FORCE
 
 # synthesis
 $(NETLIST): $(RTL_FILES) $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/tools/synth.tcl
@@ -41,7 +41,8 @@ synth: $(NETLIST)
 
 # The flow's own make goes by dates and is told that the netlist is old, so the stages after synthesis
 # start again here whenever the content of the netlist, the constraints or the layout settings changes.
-FLOW_INPUTS = $(NETLIST) $(wildcard $(PROJECT_DIR)/constraints/*.sdc $(PROJECT_DIR)/flow/*)
+# The ECO script is left out, since only the ECO reads it.
+FLOW_INPUTS = $(NETLIST) $(filter-out $(ECO_SCRIPT),$(wildcard $(PROJECT_DIR)/constraints/*.sdc $(PROJECT_DIR)/flow/*))
 
 $(RESULTS)/1_2_yosys.v: $(NETLIST) FORCE
 	mkdir -p $(RESULTS)
@@ -66,13 +67,41 @@ place: $(RESULTS)/1_2_yosys.v
 	cd $(FLOW_BUILD) && PLACED_STAGE=3_place PLACED_DEF=placed.def $(LAYPNR) $(PROJECT_DIR)/tools/write_placed.tcl
 	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --chains --legal $(FLOW_BUILD)/placed.def
 
-# layout through the clock tree, routing and fill to the final DEF and GDS
+# post-route ECO on the detailed routes
+# The flow's fill step reads 5_2_route.odb, so the router's own database is kept as 5_2_drt.odb and the
+# ECO writes its result under the first name. A checksum of that result tells it from a new one of the
+# router's. The ECO runs again whenever the content of its inputs changes.
+ECO_SCRIPT = $(PROJECT_DIR)/flow/eco.tcl
+ECO_LOG = $(FLOW_BUILD)/logs/asap7/$(TOP)/base/5_2_eco.log
+ECO_INPUTS = $(RESULTS)/5_2_drt.odb $(ECO_SCRIPT) $(PROJECT_DIR)/flow/config.mk \
+    $(wildcard $(PROJECT_DIR)/constraints/*.sdc) /opt/signoff/sdc.tcl
+
+eco: $(RESULTS)/1_2_yosys.v
+	$(ORFS) $(RESULTS)/5_2_route.odb
+	cd $(RESULTS) && \
+	if [ "$$(sha256sum < 5_2_route.odb | cut -c1-64)" != "$$(cat 5_2_eco_output.sha256 2>/dev/null)" ]; then \
+	    echo "eco: new routes from the router, kept as 5_2_drt.odb"; \
+	    mv 5_2_route.odb 5_2_drt.odb; \
+	fi; \
+	stamp=$$(cat $(ECO_INPUTS) | sha256sum | cut -c1-64); \
+	if [ -f 5_2_route.odb ] && [ "$$stamp" = "$$(cat 5_2_eco_inputs.sha256 2>/dev/null)" ]; then \
+	    echo "eco: inputs unchanged, the last ECO stands:"; \
+	    grep "^eco:" $(ECO_LOG); \
+	else \
+	    rm -f 5_2_route.odb 5_2_eco_output.sha256; \
+	    $(ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_2_eco && \
+	    sha256sum < 5_2_route.odb | cut -c1-64 > 5_2_eco_output.sha256 && \
+	    echo $$stamp > 5_2_eco_inputs.sha256; \
+	fi
+
+# layout through the clock tree, routing, the ECO, fill and the final report to the final DEF and GDS
 # The floorplan also leaves a DEF, from which the starting utilization is measured.
-route: $(RESULTS)/1_2_yosys.v
+route: eco
 	$(ORFS) finish
 	cd $(FLOW_BUILD) && STAGE_ODB=$(RESULTS)/2_1_floorplan.odb STAGE_DEF=floorplan.def $(LAYPNR) $(PROJECT_DIR)/tools/write_def.tcl
 	grep -h "clock tree:" $(FLOW_BUILD)/logs/asap7/$(TOP)/base/4_1_cts.log
 	grep -h "violations are left\|Number of violations" $(FLOW_BUILD)/logs/asap7/$(TOP)/base/5_2_route.log | tail -1
+	grep -h "^eco: corner\|^eco: [A-Z][A-Z] \|^eco: nothing\|^eco: after\|^eco: detailed" $(ECO_LOG)
 	ls -l $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef
 
 # CI: the flow through global placement, held to its checks, then the equivalence check
