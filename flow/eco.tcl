@@ -6,12 +6,17 @@ set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set corners [dict create SS $::env(SLOW_LIB_FILES) TT $::env(TYPICAL_LIB_FILES) FF $::env(FAST_LIB_FILES)]
 set modes [dict create func $::env(FUNC_SDC_FILE) shift $::env(SHIFT_SDC_FILE)]
+set scenes {}
+foreach mode [dict keys $modes] {
+    foreach corner [dict keys $corners] {
+        lappend scenes ${mode}_$corner
+    }
+}
 
 # Returns the worst slack of each scene on one side (max or min).
 proc worst_by_scene {side} {
     set worst {}
-    foreach scene [get_scenes] {
-        set name [get_name $scene]
+    foreach name $::scenes {
         with_output_to_variable report {report_checks -path_delay $side -scenes $name -format slack_only}
         set slacks {}
         foreach line [split $report "\n"] {
@@ -30,8 +35,7 @@ proc worst_by_scene {side} {
 # Returns {slack scene} of each endpoint under a limit on one side, the worst over the scenes.
 proc endpoints_below {side limit {to {}}} {
     set found {}
-    foreach scene [get_scenes] {
-        set name [get_name $scene]
+    foreach name $::scenes {
         set command [list report_checks -path_delay $side -scenes $name -slack_max $limit -group_path_count 1000000 \
                          -endpoint_path_count 1 -format end -no_line_splits]
         if {[llength $to]} {
@@ -66,7 +70,9 @@ proc scene_label {scene} {
 
 proc extract {} {
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(OBJECTS_DIR)/5_2_eco.spef
+    read_spef $::env(OBJECTS_DIR)/5_2_eco.spef
 }
 
 # read the corners
@@ -154,9 +160,11 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 
-# Hold repair pads only the endpoints under the margin. By default it also pads endpoints that meet the
-# margin narrowly, which put 357 buffers into this layout for 4 endpoints under 5 ps.
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+# pad the endpoints under the hold margin
+# A repair that also pads endpoints which meet the margin narrowly put 357 buffers into this layout for
+# 4 endpoints under 5 ps. ECO_HOLD_REPAIR_ARGS, set with the tools, holds it to those under the margin.
+set hold_options [expr {[info exists ::env(ECO_HOLD_REPAIR_ARGS)] ? $::env(ECO_HOLD_REPAIR_ARGS) : ""}]
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 
 # list what the repair changed
 set added {}
