@@ -70,7 +70,8 @@ place: $(RESULTS)/1_2_yosys.v
 # post-route ECO on the detailed routes
 # The flow's fill step reads 5_2_route.odb, so the router's own database is kept as 5_2_drt.odb and the
 # ECO writes its result under the first name. A checksum of that result tells it from a new one of the
-# router's. The ECO runs again whenever the content of its inputs changes.
+# router's. The ECO runs again whenever the content of its inputs changes. laypnr's hold repair also pads
+# endpoints that meet the margin narrowly unless it is given -hold_missed_only.
 ECO_SCRIPT = $(PROJECT_DIR)/flow/eco.tcl
 ECO_LOG = $(FLOW_BUILD)/logs/asap7/$(TOP)/base/5_2_eco.log
 ECO_INPUTS = $(RESULTS)/5_2_drt.odb $(ECO_SCRIPT) $(PROJECT_DIR)/flow/config.mk \
@@ -89,7 +90,7 @@ eco: $(RESULTS)/1_2_yosys.v
 	    grep "^eco:" $(ECO_LOG); \
 	else \
 	    rm -f 5_2_route.odb 5_2_eco_output.sha256; \
-	    $(ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_2_eco && \
+	    ECO_HOLD_REPAIR_ARGS=-hold_missed_only $(ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_2_eco && \
 	    sha256sum < 5_2_route.odb | cut -c1-64 > 5_2_eco_output.sha256 && \
 	    echo $$stamp > 5_2_eco_inputs.sha256; \
 	fi
