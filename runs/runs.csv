@@ -5,3 +5,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 004,final,38.6,0.0,2.2,3,0,9864,64345,grid with M7 straps and the frame table at the east end of the SRAM row; RTL of 266155a; drc is the router's count and the deck shows no V6 or M7 marker in 96 of 480 windows; hold worst of both modes at SS TT FF (shift FF); IR 1.48% VDD and 1.04% VSS from the sign-off check run on an export of that commit
 005,final,43.3,0.0,4.6,7,0,9990,65379,RTL of 8bf0711 (RESTART tags and the cut-frame rules); sign-off figures with extracted parasitics; hold worst of both modes at SS TT FF (FF); overflow counts gcell edges over the flow's 25% reserve with free tracks left; drc is the router's count and the deck found no judged marker in 96 of 480 windows; cells exclude taps, fillers and decaps
 007,final,45.0,0.0,3.2,0,0,9787,62729,RTL of 8bf0711; scan chains ordered by clock-tree leaf; target density 0.50 and a partial blockage above the SRAM row for global placement; sign-off figures of run 008 with extracted parasitics; hold worst of both modes at SS TT FF (shift FF); overflow counts gcell edges over the flow's 25% reserve; drc is the router's count and the deck found no judged marker in 96 of 480 windows; cells exclude taps, fillers and decaps
+013,final,45.0,0.0,6.8,0,0,9788,62733,post-route ECO on run 007's routes: 4 hold buffers on FF port registers of u_rx_in; sign-off figures of signoff --only slack and electrical on the final layout (no whole run); hold worst of both modes at SS TT FF (FF both modes); overflow from the flow's global route and 0 on the ECO's 8 incremental nets; drc is the router's count; cells exclude taps and fillers and decaps
