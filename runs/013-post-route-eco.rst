@@ -137,6 +137,7 @@ placement, ir, equiv, gatesim and record checks. The router's own antenna check 
 either. The four buffers sit on register D pins and not on a scan chain. The incremental global
 route reports only on the nets that it routed, so the die-wide map of edges over the reserve was not
 read again after the ECO. Two known hazards of routed-database ECOs did not occur here and have no
-handling in the stage: hold repair leaving endpoints (RSZ-0064), which the stage would report
-after routing, and the detailed router stopping on untouched nets (DRT-1231), which would stop the
-build. The README's status and targets table still give run 007's sign-off figures.
+handling in the stage. Hold repair can leave endpoints under the margin, which the stage would
+report after routing. The detailed router can stop on a pin without access on a net that the ECO
+did not touch, which would stop the build. The README's status and targets table still give run
+007's sign-off figures.
