@@ -279,10 +279,11 @@ The block places these limits on the link and the peer:
   ACK sent before a RESTART answer may arrive after it.
 * Full rate with an always-ready PCS needs a frame of n rows to be
   acknowledged within 257 - n ``core_clk`` cycles of its last row's write. The
-  block takes 9 of them, so the peer and the link must return the ACK on
-  ``fec_rx`` within 248 - n cycles of the frame's last ``pcs_tx`` beat. A
-  240 ns loop meets this for frames of one or two rows, and longer frames run
-  at the rates given in the Design plan, section Replay rows and the ACK loop.
+  block takes 7 of them, so the peer and the link must return the ACK on
+  ``fec_rx`` within 250 - n cycles of the frame's last ``pcs_tx`` beat. A
+  peer and link that take 246 cycles, as in the testbench, meet this for
+  frames of up to four rows, and longer frames run at the rates given in the
+  Design plan, section Replay rows and the ACK loop.
 * ``REPLAY_TIMEOUT`` must exceed the ACK loop plus the rows of the longest
   frame, or frames that were not lost are sent again and counted in
   ``TIMEOUTS``. The reset value of 1,024 cycles covers a 240 ns loop with

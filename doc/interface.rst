@@ -481,7 +481,7 @@ The replay buffer and the frame table each have one port. At the replay
 buffer a T1 write wins, and resend reads use the cycles without a write; a
 resend therefore starts once the merge holds new beats back and T1 stops
 writing. At the frame table a T1 write wins over the scheduler's reads, which
-delays the release of rows by one cycle (the ninth cycle of the engine's loop
+delays the release of rows by one cycle (the seventh cycle of the engine's loop
 share). Neither order changes what the ports show beyond that timing, and no
 beat is lost or reordered by it.
 
@@ -502,8 +502,8 @@ next.
 
 A frame of n rows holds its first row for n - 1 cycles plus its ACK loop,
 counted from its last row's write to the release of its rows. The engine's
-own share of that loop is 9 cycles: 3 from the row's write to the ``pcs_tx``
-transfer of its beat, and 6 from the ``fec_rx`` beat that carries the ACK to
+own share of that loop is 7 cycles: 3 from the row's write to the ``pcs_tx``
+transfer of its beat, and 4 from the ``fec_rx`` beat that carries the ACK to
 the write of the first released row (one of them only when a frame-table
 write meets the ACK). The rest, from the ``pcs_tx`` transfer of a frame's
 last beat to the ``fec_rx`` beat that carries its ACK, is the peer's and the

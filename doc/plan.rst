@@ -81,7 +81,8 @@ is no spare rank on either path.
    * - ``rx_lane_decode``
      - R1
      - classifies each lane (start, terminate, other control, data), extracts
-       the start-block fields, maps the slice flags to lanes
+       the start-block fields, maps the slice flags to lanes, passes the
+       peer's ACK and NAK to the scheduler
    * - ``rx_boundary``
      - R2
      - resolves up to ``BOUNDARIES`` boundaries per beat from the beat's own
@@ -89,8 +90,8 @@ is no spare rank on either path.
    * - ``rx_check``
      - R3
      - in-order check with the open frame's delivery, the expected number and
-       the NAK wait in a one-cycle loop, duplicate drop, NAK ranges, ACK, NAK
-       and RESTART fields for the scheduler, requests for the merge
+       the NAK wait in a one-cycle loop, duplicate drop, NAK ranges, RESTART
+       fields for the scheduler, requests for the merge
    * - ``rx_out``
      - R4
      - port register at the west edge, drives ``mac_rx_*``
@@ -208,9 +209,9 @@ Each beat of a data frame, spill beat included, takes one row from its write at
 T1 until an ACK covers its frame. The ACK loop is that time for a frame's last
 beat. It runs through the rest of this block's TX, the link, the peer's RX up
 to its in-order check, the wait for the peer's next frame start, the peer's TX,
-the link again, this block's RX and the scheduler. This block's own share is 9
-cycles (3 from the row's write to ``pcs_tx``, 6 from ``fec_rx`` to the write of
-the first released row), so the peer and the link have 246 of the 255.
+the link again, this block's RX and the scheduler. This block's own share is 7
+cycles (3 from the row's write to ``pcs_tx``, 4 from ``fec_rx`` to the write of
+the first released row), so the peer and the link have 248 of the 255.
 
 The testbench's peer closes the loop in 240 ns, which is 255 cycles. With the
 PCS always ready the TX writes a row each cycle, and the rows in use at steady

@@ -23,19 +23,20 @@ touches, which of them are delivered, and how they are described to the MAC.
      - port register for the lanes, ``ctl``, the slice flags and the valid
    * - R1
      - ``rx_lane_decode``
-     - 1,191
+     - 1,204
      - classifies each lane, selects the header of the first trusted start,
-       moves the terminate bytes, counts uncorrectable codewords
+       decodes the peer's ACK and NAK from it, moves the terminate bytes,
+       counts uncorrectable codewords
    * - R2
      - ``rx_boundary``
-     - 1,105
+     - 1,104
      - finds the end of the open frame and the start and end of the new one,
        with the byte position of each end
    * - R3
      - ``rx_check``
-     - 1,180
+     - 1,142
      - in-order check, NAK wait and repeat timer, slot assignment, the peer's
-       ACK, NAK and RESTART for the scheduler, requests for the TX merge
+       RESTART for the scheduler, requests for the TX merge
    * - R4
      - ``rx_out``
      - 1,054
@@ -245,49 +246,71 @@ every slot field, so that the MAC never sees a stale flag.
 Signals to the TX side
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every signal below comes from an R3 register.
+Each signal below comes from a register of the rank given.
 
 .. list-table::
    :header-rows: 1
 
    * - Signal
      - Width
+     - Rank
      - Meaning
    * - ``peer_ack_valid``, ``peer_ack_seq``
      - 1, 12
+     - R1
      - an ACK frame (its seq) or a data frame with ack_valid (its aux)
-   * - ``peer_nak_valid``, ``peer_nak_first``, ``peer_nak_last``
-     - 1, 12, 12
-     - a NAK frame, with its seq and aux
+   * - ``peer_nak_valid``, ``peer_nak_first``
+     - 1, 12
+     - R1
+     - a NAK frame, with its seq
    * - ``peer_restart_valid``, ``peer_restart_request``, ``peer_restart_tag``
      - 1, 1, 12
+     - R3
      - a RESTART request, or an answer that is taken, with its request flag
        and aux (the tag to echo)
    * - ``rx_synced``, ``rx_expected``
      - 1, 12
+     - R3
      - the synchronized flag and the expected number, levels
    * - ``rx_ack_request``
      - 1
+     - R3
      - a duplicate was dropped
    * - ``rx_nak_request``, ``rx_nak_first``, ``rx_nak_last``
      - 1, 12, 12
+     - R3
      - send a NAK with this range, new or repeated
    * - ``event_uncorr_codewords``
      - 3
-     - uncorrectable codewords in the beat, from R1
+     - R1
+     - uncorrectable codewords in the beat
    * - ``event_err_frames``
      - 1 at B = 1, else 2
+     - R3
      - delivered frames that end with ``mac_rx_err`` in the beat
    * - ``event_lost_frames``
      - 13
+     - R3
      - last - first + 1 of a new NAK, 0 otherwise
    * - ``event_duplicate``, ``event_restart_received``
      - 1, 1
+     - R3
      - a duplicate was dropped, a RESTART was received
 
-The three peer pulses are never set together, since a beat holds one start.
-The fields that travel with a pulse have no reset and hold no meaning without
-it.
+The three peer pulses are never set together in one beat, since a beat
+holds one start. The fields that travel with a pulse have no reset and hold no
+meaning without it.
+
+The ACK and NAK need nothing from the in-order check: a data frame's ack_valid
+counts whether the frame is delivered, dropped as a duplicate or ahead, and
+R1 already knows that the start lies in a trusted slice. R1 therefore decodes
+them from the header that it selects and registers them for the scheduler,
+two cycles ahead of R3, which shortens the ACK loop by two cycles. A RESTART
+still comes from R3, because whether an answer is taken depends on
+``rx_synced``. An ACK or NAK in one of the two beats after a RESTART can
+therefore reach the scheduler before it. That changes nothing. After its own
+request a peer sends neither until its RX is synchronized, and after an answer
+that is taken the engine has no outstanding frame that they could name.
 
 Cases the specification leaves open
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -439,27 +439,29 @@ and the peer.
    * - R0 takes the ``fec_rx`` beat that carries the ACK
      - f
      -
-   * - R1 and R2 take the beat, R3 registers ``peer_ack_valid``
-     - f + 3
-     - 3
+   * - R1 registers ``peer_ack_valid``
+     - f + 1
+     - 1
    * - the scheduler reads the frame-table entry
-     - f + 4
+     - f + 2
      - 1
    * - the free lands, and T1 writes the first released row
-     - f + 5
+     - f + 3
      - 1
    * - total
      -
-     - 8
+     - 6
 
 When T1 writes the frame table in the cycle in which the ACK reaches the
 scheduler, the read waits one cycle. T1 writes the table at most every second
 cycle, so the pending read always starts in the next cycle, and the share is at
-most 9 cycles. Count 9 cycles for the block when you size a loop. A peer that
-takes at most 255 - 9 = 246
+most 7 cycles. Count 7 cycles for the block when you size a loop. A peer that
+takes at most 255 - 7 = 248
 cycles from the PCS transfer of a frame's last beat to the ``fec_rx`` transfer
 of the beat that carries its ACK therefore closes a 255-cycle loop, at which
-frames of one and two rows run at full rate. During a resend the free also
+frames of one and two rows run at full rate. The testbench's peer takes 246
+cycles, which makes a loop of at most 253 cycles and gives full rate to frames
+of up to four rows. During a resend the free also
 waits for the fetch reads, and the released rows wait for the end of the
 resend.
 
@@ -467,13 +469,13 @@ The window adds one cycle for frames of one row. A frame counts from the MAC
 edge that takes its start beat, a cycle before its row is written, and T0 takes
 the next start beat at the edge at which a free lands. With ``RETRY_WINDOW`` at
 256 and frames of one row, the window's loop is therefore one cycle longer than
-the row's loop, and at a 246-cycle peer share it is 256 cycles, which the window
+the row's loop, and at a 248-cycle peer share it is 256 cycles, which the window
 just covers.
 
-In the workload run with the testbench's peer set to 246 cycles (link delay 122
-each way) the first window reaches ``tx_throughput_pct`` 100. At 248 cycles
-(link delay 123) it reaches 91, because frames of two rows then run out of rows
-and are aborted.
+In the workload run with the testbench's peer set to 248 cycles (link delay 123
+each way, ``+link_delay=123``) the first window reaches ``tx_throughput_pct``
+100. At 250 cycles (link delay 124) it reaches 91, because frames of two rows
+then run out of rows and are aborted.
 
 Unit signals
 ------------
@@ -574,12 +576,19 @@ Signals between the TX units, all on ``core_clk``. A pulse lasts one cycle.
      - 1
      - pulse: T3 took a RESTART request at the previous edge
 
-.. list-table:: Scheduler and receiver (R3)
+.. list-table:: Scheduler and receiver (R1 and R3)
    :header-rows: 1
 
    * - Signal
      - Width
      - Meaning
+   * - ``peer_ack_valid``, ``peer_ack_seq``
+     - 1, 12
+     - pulse from R1: an ACK frame or a data frame with ack_valid, with the
+       number it acknowledges
+   * - ``peer_nak_valid``, ``peer_nak_first``
+     - 1, 12
+     - pulse from R1: a NAK frame, with its first number
    * - ``restart_open``, ``restart_tag``
      - 1, 12
      - an answer may be taken, and the tag it must carry (to R3)

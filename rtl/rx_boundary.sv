@@ -19,7 +19,6 @@ module rx_boundary
   input  logic                      start_valid,
   input  logic [3:0]                start_lane,
   input  logic [3:0]                start_kind,
-  input  logic                      start_ack_valid,
   input  logic                      start_request,
   input  logic [SEQ_BITS-1:0]       start_seq,
   input  logic [SEQ_BITS-1:0]       start_aux,
@@ -39,7 +38,6 @@ module rx_boundary
   output logic                      new_start_valid,
   output logic [3:0]                new_lane,
   output logic [3:0]                new_kind,
-  output logic                      new_ack_valid,
   output logic                      new_request,
   output logic [SEQ_BITS-1:0]       new_seq,
   output logic [SEQ_BITS-1:0]       new_seq_prev,
@@ -133,7 +131,6 @@ module rx_boundary
     new_start_valid <= start_valid;
     new_lane <= start_lane;
     new_kind <= start_kind;
-    new_ack_valid <= start_ack_valid;
     new_request <= start_request;
     new_seq <= start_seq;
     new_seq_prev <= start_seq - 1'b1;

@@ -29,7 +29,6 @@ module rx_check
   input  logic                      new_start_valid,
   input  logic [3:0]                new_lane,
   input  logic [3:0]                new_kind,
-  input  logic                      new_ack_valid,
   input  logic                      new_request,
   input  logic [SEQ_BITS-1:0]       new_seq,
   input  logic [SEQ_BITS-1:0]       new_seq_prev,
@@ -50,11 +49,7 @@ module rx_check
   output logic                      check_eop_prev,
   output logic [SLOTS-1:0]          check_err,
 
-  // peer acknowledgements, to the scheduler
-  output logic                      peer_ack_valid,
-  output logic [SEQ_BITS-1:0]       peer_ack_seq,
-  output logic                      peer_nak_valid,
-  output logic [SEQ_BITS-1:0]       peer_nak_first,
+  // peer restarts, to the scheduler
   output logic                      peer_restart_valid,
   output logic                      peer_restart_request,
   output logic [SEQ_BITS-1:0]       peer_restart_tag,
@@ -92,8 +87,6 @@ module rx_check
 
   // header of the frame that starts
   logic is_data;
-  logic is_ack;
-  logic is_nak;
   logic is_restart;
   logic restart_asked;
   logic answer_taken;
@@ -152,8 +145,6 @@ module rx_check
 
   // decode the frame kind
   assign is_data = bound_valid & new_start_valid & (new_kind == KIND_DATA);
-  assign is_ack = bound_valid & new_start_valid & (new_kind == KIND_ACK);
-  assign is_nak = bound_valid & new_start_valid & (new_kind == KIND_NAK);
   assign is_restart = bound_valid & new_start_valid & (new_kind == KIND_RESTART);
 
   // Compare the new number with both candidate expected numbers at once, so that the old frame's end
@@ -321,8 +312,6 @@ module rx_check
   // raise requests and events
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
-      peer_ack_valid <= 1'b0;
-      peer_nak_valid <= 1'b0;
       peer_restart_valid <= 1'b0;
       rx_ack_request <= 1'b0;
       rx_nak_request <= 1'b0;
@@ -331,8 +320,6 @@ module rx_check
       event_duplicate <= 1'b0;
       event_restart_received <= 1'b0;
     end else begin
-      peer_ack_valid <= is_ack | (is_data & new_ack_valid);
-      peer_nak_valid <= is_nak;
       peer_restart_valid <= restart_asked | answer_taken;
       rx_ack_request <= is_duplicate;
       rx_nak_request <= nak_new | nak_repeat;
@@ -345,8 +332,6 @@ module rx_check
 
   // carry the numbers with their pulses
   always_ff @(posedge core_clk) begin
-    peer_ack_seq <= is_data ? new_aux : new_seq;
-    peer_nak_first <= new_seq;
     peer_restart_request <= new_request;
     peer_restart_tag <= new_aux;
   end

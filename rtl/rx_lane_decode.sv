@@ -30,10 +30,15 @@ module rx_lane_decode
   output logic                      start_valid,
   output logic [3:0]                start_lane,
   output logic [3:0]                start_kind,
-  output logic                      start_ack_valid,
   output logic                      start_request,
   output logic [SEQ_BITS-1:0]       start_seq,
   output logic [SEQ_BITS-1:0]       start_aux,
+
+  // the peer's ACK and NAK, to the scheduler
+  output logic                      peer_ack_valid,
+  output logic [SEQ_BITS-1:0]       peer_ack_seq,
+  output logic                      peer_nak_valid,
+  output logic [SEQ_BITS-1:0]       peer_nak_first,
 
   // event
   output logic [2:0]                event_uncorr_codewords
@@ -51,6 +56,10 @@ module rx_lane_decode
   logic [BEAT_BITS-1:0] shifted_data;
   logic [HEADER_BITS-1:0] header;
   logic [3:0] first_start_lane;
+  logic [3:0] header_kind;
+  logic header_data;
+  logic header_ack;
+  logic header_nak;
   logic [2:0] uncorr_count;
   logic facts_clk;
   logic header_clk;
@@ -101,6 +110,12 @@ module rx_lane_decode
       first_start_lane |= {4{first_start[lane]}} & 4'(lane);
     end
   end
+
+  // decode the peer's ACK and NAK
+  assign header_kind = header[FIELD_KIND-HEADER_LOW +: 4];
+  assign header_data = header_kind == KIND_DATA;
+  assign header_ack = (header_kind == KIND_ACK) | (header_data & header[FIELD_ACK_VALID-HEADER_LOW]);
+  assign header_nak = header_kind == KIND_NAK;
 
   // move terminate bytes down
   always_comb begin
@@ -159,20 +174,26 @@ module rx_lane_decode
   always_ff @(posedge header_clk) begin
     start_valid <= |start;
     start_lane <= first_start_lane;
-    start_kind <= header[FIELD_KIND-HEADER_LOW +: 4];
-    start_ack_valid <= header[FIELD_ACK_VALID-HEADER_LOW];
+    start_kind <= header_kind;
     start_request <= header[FIELD_REQUEST-HEADER_LOW];
     start_seq <= header[FIELD_SEQ-HEADER_LOW +: SEQ_BITS];
     start_aux <= header[FIELD_AUX-HEADER_LOW +: SEQ_BITS];
+    peer_ack_seq <= header_data ? header[FIELD_AUX-HEADER_LOW +: SEQ_BITS] : header[FIELD_SEQ-HEADER_LOW +: SEQ_BITS];
   end
+
+  assign peer_nak_first = start_seq;
 
   // pass the beat valid and the codeword count
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
       lane_valid <= 1'b0;
+      peer_ack_valid <= 1'b0;
+      peer_nak_valid <= 1'b0;
       event_uncorr_codewords <= '0;
     end else begin
       lane_valid <= beat_valid;
+      peer_ack_valid <= beat_valid & (|start) & header_ack;
+      peer_nak_valid <= beat_valid & (|start) & header_nak;
       event_uncorr_codewords <= beat_valid ? uncorr_count : 3'd0;
     end
   end

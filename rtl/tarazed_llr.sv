@@ -179,7 +179,6 @@ module tarazed_llr
   logic start_valid;
   logic [3:0] start_lane;
   logic [3:0] start_kind;
-  logic start_ack_valid;
   logic start_request;
   logic [11:0] start_seq;
   logic [11:0] start_aux;
@@ -193,7 +192,6 @@ module tarazed_llr
   logic new_start_valid;
   logic [3:0] new_lane;
   logic [3:0] new_kind;
-  logic new_ack_valid;
   logic new_request;
   logic [11:0] new_seq;
   logic [11:0] new_seq_prev;
@@ -509,10 +507,13 @@ module tarazed_llr
     .start_valid            (start_valid),
     .start_lane             (start_lane),
     .start_kind             (start_kind),
-    .start_ack_valid        (start_ack_valid),
     .start_request          (start_request),
     .start_seq              (start_seq),
     .start_aux              (start_aux),
+    .peer_ack_valid         (peer_ack_valid),
+    .peer_ack_seq           (peer_ack_seq),
+    .peer_nak_valid         (peer_nak_valid),
+    .peer_nak_first         (peer_nak_first),
     .event_uncorr_codewords (event_uncorr_codewords)
   );
 
@@ -531,7 +532,6 @@ module tarazed_llr
     .start_valid      (start_valid),
     .start_lane       (start_lane),
     .start_kind       (start_kind),
-    .start_ack_valid  (start_ack_valid),
     .start_request    (start_request),
     .start_seq        (start_seq),
     .start_aux        (start_aux),
@@ -545,7 +545,6 @@ module tarazed_llr
     .new_start_valid  (new_start_valid),
     .new_lane         (new_lane),
     .new_kind         (new_kind),
-    .new_ack_valid    (new_ack_valid),
     .new_request      (new_request),
     .new_seq          (new_seq),
     .new_seq_prev     (new_seq_prev),
@@ -574,7 +573,6 @@ module tarazed_llr
     .new_start_valid        (new_start_valid),
     .new_lane               (new_lane),
     .new_kind               (new_kind),
-    .new_ack_valid          (new_ack_valid),
     .new_request            (new_request),
     .new_seq                (new_seq),
     .new_seq_prev           (new_seq_prev),
@@ -592,10 +590,6 @@ module tarazed_llr
     .check_eop_byte         (check_eop_byte),
     .check_eop_prev         (check_eop_prev),
     .check_err              (check_err),
-    .peer_ack_valid         (peer_ack_valid),
-    .peer_ack_seq           (peer_ack_seq),
-    .peer_nak_valid         (peer_nak_valid),
-    .peer_nak_first         (peer_nak_first),
     .peer_restart_valid     (peer_restart_valid),
     .peer_restart_request   (peer_restart_request),
     .peer_restart_tag       (peer_restart_tag),
