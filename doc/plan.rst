@@ -206,52 +206,193 @@ Replay rows and the ACK loop
 ----------------------------
 
 Each beat of a data frame, spill beat included, takes one row from its write at
-T1 until an ACK covers its frame. The ACK loop is that time for a frame's last
-beat. It runs through the rest of this block's TX, the link, the peer's RX up
-to its in-order check, the wait for the peer's next frame start, the peer's TX,
-the link again, this block's RX and the scheduler. This block's own share is 7
-cycles (3 from the row's write to ``pcs_tx``, 4 from ``fec_rx`` to the write of
-the first released row), so the peer and the link have 248 of the 255.
+T1 until the ACK that covers its frame has been decoded and the scheduler has
+released the frame's rows. T1 writes at most one row per cycle, and ACKs are
+cumulative and in order, so rows come back in the order in which they were
+written, a whole frame at a time. The ACK loop L of a frame is the time from the
+write of its last row to the first write that can use its released rows. A frame
+of n rows holds its first row for n - 1 + L cycles.
 
-The testbench's peer closes the loop in 240 ns, which is 255 cycles. With the
-PCS always ready the TX writes a row each cycle, and the rows in use at steady
-state are the loop length plus the rows of the frame being acknowledged. A
-frame of n rows therefore needs a loop of at most 256 - n cycles for full rate,
-and the TX otherwise moves about 256 rows per (loop + n) cycles.
+The loop runs through this block's TX, the link, the peer, the link again and
+this block's RX and scheduler. In traffic both ways the peer carries the ACK in
+the header of its next frame, so the loop also contains the wait for the peer's
+next frame start. The testbench's peer and link take 246 cycles (240 ns less
+the block's share at commit 8bf0711), which gives the loop below.
 
-.. list-table::
+.. list-table:: Cycles of the ACK loop in the testbench
+   :header-rows: 1
+
+   * - Part
+     - At 8bf0711
+     - Now
+   * - T1 writes the last row, T2 and T3 take it, the PCS takes it (this block)
+     - 3
+     - 3
+   * - link to the peer
+     - 122
+     - 122
+   * - the peer's RX checks the frame and its TX puts the ACK in a header (peer)
+     - 2
+     - 2
+   * - wait for the peer's next frame start, both ways only
+     - 0 to n - 1
+     - 0 to n - 1
+   * - link back
+     - 122
+     - 122
+   * - R0 to the ACK register, frame-table read, release (this block)
+     - 6
+     - 4
+   * - loop with no wait
+     - 255
+     - 253
+
+This block's share is 9 cycles at 8bf0711 and 7 now, because the ACK is taken
+at R1 rather than R3 (see RX path, section Signals to the TX side). One of
+those cycles is spent only when a frame-table write meets the ACK. The wait is
+the rest of the peer's frame in flight when the ACK reaches the peer's header
+logic, and 0 when the peer is between frames, because the peer then sends an
+ACK frame.
+
+Best schedule
+~~~~~~~~~~~~~
+
+With the PCS always ready, the best that any admission policy can do is to
+start each frame at the earliest cycle at which every one of its rows will be
+free when it is written. Such a schedule never cuts a frame, and a cut would
+only spend rows and cycles on a copy that the peer throws away. Starting a
+frame earlier never delays a later release, so the earliest start of every
+frame, taken in the MAC's order, gives the most frames per cycle. The schedule
+needs the frame's length at its start, which the TX does not have, so it is an
+upper bound for the TX.
+
+For frames of n rows the bound has a closed form. Let m = floor(255 / n), the
+most frames that can be held while the next one writes its first row. Frame j
+can write 256 - mn rows before frame j - m must be released, which takes L
+cycles after frame j - m ends. Consecutive groups of m frames therefore end at
+least L + (m + 1)n - 257 cycles apart, and the rate is
+
+    rate = min(1, mn / (L + (m + 1)n - 257)).
+
+Full rate needs n <= 257 - L. At L = 255 that is frames of one or two rows, at
+L = 253 frames of up to four rows. Frames of 12 rows reach 252/262 = 96.2% at
+L = 255, and frames of 73 rows 219/290 = 75.5%.
+
+The tables below hold the bound for the frame sizes and mixes of the workload
+run. The script ``scripts/replay_bound.py`` generates them by running the
+schedule over 6,000 frames (``python3 scripts/replay_bound.py --loops
+255,253``). The mixes draw each length uniformly in bytes, as the testbench
+does. PCS counts data beats, spill beats included, and MAC counts MAC beats.
+For both ways the script runs the same schedule at both ends, each with its
+own frames of the same mix, and delays every ACK until the other end's next
+frame start. This two-way figure is the best of each end against the other's
+frame starts, not a proven bound, since a schedule that knew the peer's frame
+starts could end its frames just before them. Because the two ends settle into
+a fixed phase with frames of one length, the two-way figures for a single
+length change with the loop by more than the one-way figures do.
+
+.. list-table:: Best rate at a 255-cycle loop, generated by scripts/replay_bound.py
    :header-rows: 1
 
    * - Frame bytes
-     - Rows per frame
-     - Rate at a 255-cycle loop, before aborts
-   * - 64 to 119
+     - Rows
+     - One way, PCS / MAC
+     - Both ways, PCS / MAC
+     - Mean wait both ways
+   * - 64
      - 1
-     - 100%
+     - 100.0% / 100.0%
+     - 100.0% / 100.0%
+     - 0.0
+   * - 64 to 247
+     - 1 to 2
+     - 100.0% / 99.6%
+     - 99.6% / 99.2%
+     - 0.4
    * - 1,518
      - 12
-     - about 96%
+     - 96.2% / 96.2%
+     - 93.7% / 93.7%
+     - 3.3
    * - 9,216
      - 73
-     - about 78%
+     - 75.5% / 75.5%
+     - 66.4% / 66.4%
+     - 26.7
+   * - 1,518 to 9,216
+     - 12 to 73
+     - 80.6% / 80.6%
+     - 74.1% / 74.0%
+     - 20.0
+   * - 64 to 9,216
+     - 1 to 73
+     - 80.7% / 80.7%
+     - 74.2% / 74.2%
+     - 19.7
 
-The eight replay SRAMs are a fixed part of the block, so long frames on a
-240 ns loop stay below full rate, and the workload run prints the rate that
-they reach. No rows are kept in reserve. A reserve of one 9,216-byte frame
-would stop small frames at 184 rows outstanding and cap them near 72%.
+.. list-table:: Best rate at a 253-cycle loop, generated by scripts/replay_bound.py
+   :header-rows: 1
+
+   * - Frame bytes
+     - Rows
+     - One way, PCS / MAC
+     - Both ways, PCS / MAC
+     - Mean wait both ways
+   * - 64
+     - 1
+     - 100.0% / 100.0%
+     - 100.0% / 100.0%
+     - 0.0
+   * - 64 to 247
+     - 1 to 2
+     - 100.0% / 99.6%
+     - 100.0% / 99.6%
+     - 0.4
+   * - 1,518
+     - 12
+     - 96.9% / 96.9%
+     - 93.3% / 93.3%
+     - 9.5
+   * - 9,216
+     - 73
+     - 76.1% / 76.1%
+     - 67.2% / 67.2%
+     - 25.3
+   * - 1,518 to 9,216
+     - 12 to 73
+     - 81.2% / 81.1%
+     - 74.7% / 74.7%
+     - 19.5
+   * - 64 to 9,216
+     - 1 to 73
+     - 81.3% / 81.3%
+     - 74.7% / 74.7%
+     - 19.6
+
+The eight replay SRAMs are a fixed part of the block, so long frames stay below
+full rate at this loop. No rows are kept in reserve. A reserve of one
+9,216-byte frame would stop small frames at 184 rows outstanding and cap them
+near 72%.
 
 Acknowledgements that ride in data frames cost no beat, which keeps the MAC
 rate under traffic in both directions. An ACK frame goes out only when no data
 frame waits at the merge to start. A quiet TX therefore still closes the
 loop, and a busy one carries every ACK in its next header.
 
-When a frame runs out of rows, T1 ends it with the abort beat and holds the
-MAC. The resend starts once the free rows cover the rest of a
+Cut frames
+~~~~~~~~~~
+
+The TX does not know a frame's length at its start. It admits a frame while a
+row is free, and when a frame runs out of rows, T1 ends it with the abort beat
+and holds the MAC. The resend starts once the free rows cover the rest of a
 ``MAX_FRAME_BYTES`` frame, that is 73 rows at 9,216 bytes less the rows that
 the cut frame already holds. The copy that was cut reaches the peer's MAC with
 ``mac_rx_err`` and leaves the expected number unchanged, so the full copy is
 taken next. A frame that an untrusted lane closes is different. It is lost, and
-the receiver answers it with a NAK.
+the receiver answers it with a NAK. The cut copies, the abort beat, the wait
+for rows and the resend of the first rows are what separates the workload
+run's long-frame rate from the bound, and the run records give the
+figures.
 
 ``REPLAY_TIMEOUT`` must exceed the loop plus the longest frame, or frames are
 resent that were not lost. At a 255-cycle loop and 9,216-byte frames that is
