@@ -5,3 +5,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 004,final,38.6,0.0,2.2,3,0,9864,64345,grid with M7 straps and the frame table at the east end of the SRAM row; RTL of 266155a; drc is the router's count and the deck shows no V6 or M7 marker in 96 of 480 windows; hold worst of both modes at SS TT FF (shift FF); IR 1.48% VDD and 1.04% VSS from the sign-off check run on an export of that commit
 005,final,43.3,0.0,4.6,7,0,9990,65379,RTL of 8bf0711 (RESTART tags and the cut-frame rules); sign-off figures with extracted parasitics; hold worst of both modes at SS TT FF (FF); overflow counts gcell edges over the flow's 25% reserve with free tracks left; drc is the router's count and the deck found no judged marker in 96 of 480 windows; cells exclude taps, fillers and decaps
 007,final,45.0,0.0,3.2,0,0,9787,62729,RTL of 8bf0711; scan chains ordered by clock-tree leaf; target density 0.50 and a partial blockage above the SRAM row for global placement; sign-off figures of run 008 with extracted parasitics; hold worst of both modes at SS TT FF (shift FF); overflow counts gcell edges over the flow's 25% reserve; drc is the router's count and the deck found no judged marker in 96 of 480 windows; cells exclude taps, fillers and decaps
+009,detailed route,33.2,0.0,3.8,,0,,,ACK and NAK taken at R1 (commit 9ada7fe); slack check on the routed database without extracted parasitics of the sign-off run; the same flow on the RTL of 8bf0711 gave 45.0; worst path cfg_clk to an event counter in both; hold worst of both modes at SS TT FF (shift FF)
