@@ -51,5 +51,5 @@ the change does not touch. Its 12 ps move follows the new placement. The changed
 gives 48,310 cells and 17,038 registers, against 48,434 and 17,052.
 
 Not covered here: the short two-way window still lost one frame cut and its 72-cycle wait at seed 1,
-which run 010 takes up. The models were not run, because neither holds the rank at which the ACK is
+which run 011 takes up. The models were not run, because neither holds the rank at which the ACK is
 taken.
