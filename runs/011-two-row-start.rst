@@ -11,7 +11,7 @@ frame.
 T1 now starts a frame only while two rows are free: ``rows_in_use`` below 255, or 255 with a release
 at that edge. A frame of two rows that starts can then never be cut, and a start held back costs a
 cycle where the cut cost 72. The change is one compare in T1, and the Interface specification,
-section MAC TX, states the rule. The pipeline model admits against two free rows too, and was run
+section MAC TX (west, input), states the rule. The pipeline model admits against two free rows too, and was run
 with 5 rows and frames of up to 3 beats, the least at which a frame that starts with two rows free
 can still be cut and its first rows sent again::
 
