@@ -42,23 +42,26 @@ shows that the checks can fail. Neither target runs in CI.
    * - message model
      - 27,034,056
      - 134,322,671
-     - 160 s
+     - 135 s
      - no error, 7 covers hit
    * - pipeline model
      - 1,132,977
      - 10,022,296
-     - 28 s
+     - 23 s
      - no error, 7 covers hit
    * - pipeline model, frames of 1 to 3 beats
      - 3,505,101
      - 28,241,464
-     - 76 s
+     - 67 s
      - no error (run by hand, see below)
    * - the three variants without a rule change
      - 29,705 to 381,486
      - up to 2,938,486
      - 8 s at most
      - an error each, as intended
+
+The first three rows were run again after the ACK moved to R1, which neither
+model holds, and gave the same states. The variants are from the earlier run.
 
 The verifier uses several threads, so a variant with more than one fault may
 report a different one of them from run to run.
@@ -156,6 +159,12 @@ What it leaves out
   outstanding, the latest point at which rows must have come free.
 * NAK ranges. A NAK carries its first number only, since the last number
   serves the counters alone.
+* The rank at which the RX takes each message. The model handles a message
+  whole and in link order, while the RX passes the peer's ACK and NAK to the
+  scheduler from R1 and a RESTART from R3, so an ACK or NAK in one of the two
+  beats after a RESTART reaches the scheduler first. RX path, section
+  Signals to the TX side, gives the reason why that changes no outcome. The
+  model was not extended for it, and the argument is not model-checked.
 * The ``cfg_clk`` reset, changes of the control registers, and the B = 1
   drop of short frames.
 * Larger sizes. With a window of 3 the model reached 81 million states in
