@@ -11,7 +11,9 @@ Interface specification and the Design plan. Later changes of the architecture
 are reviewed the same way, and their rows are added to the table.
 
 Every testbench run in the table passes at commit 701874e, the models pass
-(``make model``), and the flow runs are those of ``runs/``. A row that is
+(``make model``), and the flow runs are those of ``runs/``. The workload
+figures of rows S3, S6 and C4 are from commit 9ada7fe with the two-way
+windows of long frames in the workload run. A row that is
 still open says so. The message model is the model of the retry protocol between two
 engines over a link that loses and corrupts frames, in which either side can
 reset alone.
@@ -148,11 +150,16 @@ reset alone.
        frame of n rows need 255 + n rows, and the abort and resend cut the
        rate further.
      - serious
-     - Open. 256 rows cannot hold a 255-cycle loop plus a long frame, and more
-       rows would change the block's memory count. The resend waits only for
-       the rows of the rest of a ``MAX_FRAME_BYTES`` frame, which limits the
-       loss.
-     - ``+test=workload`` prints the long-frame rate: 76% (open)
+     - Open. 256 rows cannot hold the loop plus a long frame, and more rows
+       would change the block's memory count. The Design plan, section Replay
+       rows and the ACK loop, derives the best rate of any schedule: 81.2% one
+       way and 74.7% both ways for 1,518 to 9,216 bytes at the testbench's
+       loop, which the ACK taken at R1 shortens from 255 to 253 cycles. The
+       rest of the loss is cut frames, because the TX does not know a frame's
+       length at its start. A release-rate admission rule and an earlier
+       resend were tried and not kept (runs 010 and 012).
+     - ``+test=workload``: long frames one way 76% of the beats, 71% at the
+       MAC; both ways 69%, 64 to 9,216 bytes both ways 70% at the MAC (open)
    * - S4
      - Handshake outputs gated by the raw reset pin change asynchronously at a
        MAC and PCS that keep running, which can upset them.
@@ -176,11 +183,15 @@ reset alone.
        answered by an ACK frame of its own, can halve the MAC rate.
      - serious
      - ACKs ride in the start block of each data frame. An ACK frame goes out
-       only when no data frame is ready to start (changed by C6).
-     - ``+test=workload``, two-way window: the MAC is taken in 81% of the
-       cycles with 307 ACK frames, because an ACK waiting for the peer's next
-       header lengthens the loop past the rows (99% with a 202-cycle
-       turnaround); open with S3
+       only when no data frame is ready to start (changed by C6). The loss of
+       the two-way window came from two-row frames cut when the loop with the
+       peer's wait passed 255 cycles, each followed by a 72-row wait. The RX
+       takes the peer's ACK at R1, which cuts the block's share of the loop
+       from 9 to 7 cycles (run 009).
+     - ``+test=workload``, two-way window: the MAC is taken in 97% of the
+       cycles with 42 ACK frames, against 81% and 307 before and a best
+       schedule of 99.6%. A start rule that keeps a second row free reaches
+       99% and waits for a change of ``+test=rows`` (run 011)
 
    * - C1
      - A repeated RESTART request is answered twice. The late answer reaches
@@ -214,8 +225,11 @@ reset alone.
        errors is aborted.
      - serious
      - No fix within nine SRAMs. The Interface specification states the limit
-       per frame length (a loop of at most 257 - n cycles for n rows), and the
-       workload run measures the rate beyond it. Open with S3.
+       per frame length (a loop of at most 257 - n cycles for n rows). With the
+       ACK taken at R1 the block's share is 7 cycles, the testbench's loop is
+       253 cycles and frames of up to four rows run at full rate. The Design
+       plan gives the best rate beyond it, and the workload run measures it.
+       Open with S3.
      - ``+test=workload``
    * - C5
      - Registers cleared by the synchronized reset fall one edge after the
