@@ -510,9 +510,9 @@ last beat to the ``fec_rx`` beat that carries its ACK, is the peer's and the
 link's. Full rate with
 the PCS always ready therefore needs that loop to be at most 257 - n cycles.
 With a longer loop, rows run out in traffic without errors, frames are
-aborted and resent, and the rate falls below a beat per cycle. At the 240 ns
-(255-cycle) loop only frames of one or two rows run at full rate. The workload
-run measures the rate for longer frames.
+aborted and resent, and the rate falls below a beat per cycle. A peer and link
+that take 246 cycles make a 253-cycle loop, at which frames of up to four rows
+run at full rate. The workload run measures the rate for longer frames.
 
 Link restart
 ~~~~~~~~~~~~
