@@ -50,6 +50,20 @@ the change does not touch. Its 12 ps move follows the new placement. The changed
 72.8 ps (frame-table address from ``fetch_seq``) and 106.9 ps (R0 to ``peer_ack_seq``). Synthesis
 gives 48,310 cells and 17,038 registers, against 48,434 and 17,052.
 
+The same RTL went through the CI flow (``make ci-flow``, the four-state reset check and the early
+sign-off run on the placed DEF) and the testbench's coverage and mutants::
+
+    ci_checks: pass (func and shift constraints), check_floorplan: pass
+    equivalence of the globally placed netlist with the RTL: EQUIVALENT
+    XCHECK PASS
+    PASS  placement, exceptions, constrained, sdc   (signoff run --early)
+    PASS  coverage     lines 100% (760 of 760), branches 99.157% (353 of 356)
+    PASS  mutants      30 of 30 caught, control 19 of 20 caught
+            note: survivor 93 (control): rtl/tx_sequencer.sv:279: 'resumed && replay_write' inverted
+
+The surviving mutant is the one that the README already lists: it moves the request for a cut
+frame's first rows, a timing that the specification leaves free, and no test tells it apart.
+
 Not covered here: the short two-way window still lost one frame cut and its 72-cycle wait at seed 1,
 which run 011 takes up. The models were not run, because neither holds the rank at which the ACK is
 taken.
