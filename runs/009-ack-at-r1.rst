@@ -61,8 +61,9 @@ sign-off run on the placed DEF) and the testbench's coverage and mutants::
     PASS  mutants      30 of 30 caught, control 19 of 20 caught
             note: survivor 93 (control): rtl/tx_sequencer.sv:279: 'resumed && replay_write' inverted
 
-The surviving mutant is the one that the README already lists: it moves the request for a cut
-frame's first rows, a timing that the specification leaves free, and no test tells it apart.
+The survivor moves the request for a cut frame's first rows, which the README's weakness of one
+surviving control mutant (an earlier start of a cut frame's full copy) describes. The mutant list of
+the signed-off RTL was not compared. The survivor needs a test that tells the request's timing apart.
 
 Not covered here: the short two-way window still lost one frame cut and its 72-cycle wait at seed 1,
 which run 011 takes up. The models were not run, because neither holds the rank at which the ACK is
