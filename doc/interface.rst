@@ -155,8 +155,10 @@ A beat is transferred at a rising edge where ``mac_tx_valid`` and
 ``mac_tx_valid`` in the same cycle.
 
 A frame is admitted at its ``mac_tx_sop`` beat only while the link is live,
-fewer than ``RETRY_WINDOW`` data frames are outstanding and at least one row of
-the replay buffer is free. The window is applied at the port: a frame counts
+fewer than ``RETRY_WINDOW`` data frames are outstanding and at least two rows of
+the replay buffer are free, counting a row that a release frees at that edge.
+The second row keeps a frame of two rows from being cut (see `Rows and
+aborts`_). The window is applied at the port: a frame counts
 as outstanding from the edge that takes its ``mac_tx_sop`` beat, and at a
 frame boundary ``mac_tx_ready`` stays low while the window is full. Until then the ``mac_tx_sop`` beat waits inside the
 block. The input registers take at most two beats before ``mac_tx_ready``

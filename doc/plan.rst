@@ -382,8 +382,9 @@ loop, and a busy one carries every ACK in its next header.
 Cut frames
 ~~~~~~~~~~
 
-The TX does not know a frame's length at its start. It admits a frame while a
-row is free, and when a frame runs out of rows, T1 ends it with the abort beat
+The TX does not know a frame's length at its start. It admits a frame while
+two rows are free, so that a frame of two rows is never cut, and when a frame
+runs out of rows, T1 ends it with the abort beat
 and holds the MAC. The resend starts once the free rows cover the rest of a
 ``MAX_FRAME_BYTES`` frame, that is 73 rows at 9,216 bytes less the rows that
 the cut frame already holds. The copy that was cut reaches the peer's MAC with

@@ -108,7 +108,7 @@ this order:
 #. If a spill beat is due, it sends the spill beat, or the abort beat when no
    row is free.
 #. If T0 holds a beat outside a frame, it admits the frame when the beat has
-   ``mac_tx_sop``, the link is live and at least one row is free. T0 has
+   ``mac_tx_sop``, the link is live and at least two rows are free. T0 has
    already held the frame to the window. A beat without ``mac_tx_sop`` outside
    a frame is dropped.
 #. If T0 holds a beat inside a frame, it sends the beat, or the abort beat when
@@ -118,6 +118,14 @@ A row counts as free when ``rows_in_use`` is below 256 or when the scheduler
 releases rows at this edge (``rows_released``). A release frees at least one
 row, and with all 256 rows in use the next row to be written is the first one
 released, so T1 writes it at the edge of the release.
+
+A frame starts only while two rows are free: ``rows_in_use`` is below 255, or
+it is 255 and rows are released at this edge. Rows in use at 256 with a
+release do not count, because the release may free a single row. The second
+row matters with short frames, which keep the rows in use within a few rows of
+256 when the loop is near the limit. A frame of two rows cut at its second row
+waits for the rest of a ``MAX_FRAME_BYTES`` frame, about 72 cycles, while a
+start held back waits a cycle.
 
 Every beat that it sends, other than an abort beat, is written to the replay
 buffer at the same clock edge at which it enters T1. The write row is a ring

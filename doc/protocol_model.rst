@@ -45,19 +45,14 @@ shows that the checks can fail. Neither target runs in CI.
      - 160 s
      - no error, 7 covers hit
    * - pipeline model
-     - 1,132,977
-     - 10,022,296
-     - 28 s
-     - no error, 7 covers hit
-   * - pipeline model, frames of 1 to 3 beats
-     - 3,505,101
-     - 28,241,464
+     - 3,677,724
+     - 31,093,883
      - 76 s
-     - no error (run by hand, see below)
+     - no error, 7 covers hit
    * - the three variants without a rule change
-     - 29,705 to 381,486
-     - up to 2,938,486
-     - 8 s at most
+     - 29,705 to 534,227
+     - up to 3,979,870
+     - 9 s at most
      - an error each, as intended
 
 The verifier uses several threads, so a variant with more than one fault may
@@ -180,17 +175,17 @@ computes one ``core_clk`` cycle from the registered state.
    * - Part
      - Model
    * - MAC
-     - offers 4 frames of 1 or 2 beats, back to back, a beat in every cycle
+     - offers 4 frames of 1 to 3 beats, back to back, a beat in every cycle
    * - sequencer (T1)
-     - admits a frame against the window (3) and a free row, writes each beat
-       to its row on entry, cuts the frame with the abort beat when no row is
-       free, holds the MAC until the rows for the rest of a 2-beat frame are
-       free, and asks for the frame's first rows again two beats after it
+     - admits a frame against the window (3) and two free rows, writes each
+       beat to its row on entry, cuts the frame with the abort beat when no
+       row is free, holds the MAC until the rows for the rest of a 3-beat
+       frame are free, and asks for the frame's first rows again two beats after it
        resumes or at its end
    * - relay stations T1 to T3
      - 4 beats
    * - replay buffer
-     - 4 rows, one port, read data one cycle after the address
+     - 5 rows, one port, read data one cycle after the address
    * - frame table
      - 4 words of two entries, one port, written at every second frame end
        from the holding register, which also answers reads of its entry
@@ -250,10 +245,11 @@ What it leaves out
 * The link restart. The link is live throughout.
 * The T0 port register and the output register pair of T3. The merge sends
   straight to the link in a cycle with ``pcs_tx_ready`` high.
-* Frames longer than 2 beats and spill beats (a spill beat is one more row).
-  A run by hand with frames of up to 3 beats, which exercises the two-beat wait
-  before the first rows are asked for, also passes (table above). Set
-  ``MAX_BEATS`` to 3 to repeat it.
+* Frames longer than 3 beats and spill beats (a spill beat is one more row).
+  Frames of 3 beats and 5 rows are the least at which a frame that starts with
+  two free rows can still be cut and its first rows sent again. At 4 rows the
+  cover of that resend is not reached, and without ``RESEND_AFTER_PREFIX`` the
+  model finds no error, so the run was sized up.
 * A free takes one stage less than in the RTL.
 * Gaps in the MAC's offer, changes of ``RETRY_WINDOW`` and ``MAX_FRAME_BYTES``,
   and the contents of ACK and NAK frames.

@@ -1,11 +1,13 @@
 -- TX pipeline and replay buffer, cycle by cycle
 
 const
-  ROWS : 4;
+  ROWS : 5;
   SEQ_COUNT : 8;
   WINDOW : 3;
   FRAMES : 4;
-  MAX_BEATS : 2;
+  MAX_BEATS : 3;
+  -- free rows that a frame needs at its start
+  START_ROWS : 2;
   START_SEQ : 6;
   PATH_DEPTH : 4;
   FETCH_DEPTH : 3;
@@ -340,7 +342,7 @@ ruleset ready : boolean; event : Event; offset : 0 .. WINDOW - 1;
     -- Sequencer: admission, rows and abort
     act := pathCount < PATH_DEPTH & !readReserved;
     rowsFull := rowsInUse = ROWS;
-    admitOk := outstanding < WINDOW & !rowsFull;
+    admitOk := outstanding < WINDOW & rowsInUse + START_ROWS <= ROWS;
     emitFormed := false;
     emitAbort := false;
     if act & !abortWaiting & headValid then
@@ -543,8 +545,8 @@ ruleset ready : boolean; event : Event; offset : 0 .. WINDOW - 1;
         holdingValid & holdingSeq = readSeq;
     end;
     if take & pickReplay then
+      cover "first rows of an aborted frame sent again" skid[0].resume;
       if skid[0].sop then
-        cover "first rows of an aborted frame sent again" skid[0].resume;
         cover "frame freed during its own resend" !IsOutstanding(skid[0].seq);
       end;
     end;

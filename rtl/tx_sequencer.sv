@@ -74,6 +74,7 @@ module tx_sequencer
   logic          act;
   logic          rows_full;
   logic          admit_ok;
+  logic          two_rows_free;
   logic          spill_pending;
   logic          abort_waiting;
   logic          abort_left;
@@ -108,7 +109,11 @@ module tx_sequencer
   // frees at least one row, and that row is the next one written, so it may be used at once.
   assign act = station_ready && !read_reserved;
   assign rows_full = rows_in_use[8] && !rows_released;
-  assign admit_ok = link_live && !rows_full;
+
+  // A frame starts only with a second row free. A frame cut at its second row waits for the rest of a
+  // longest frame, where a start held back costs a cycle.
+  assign two_rows_free = (rows_in_use < 9'd255) || (rows_released && !rows_in_use[8]);
+  assign admit_ok = link_live && two_rows_free;
 
   // choose this cycle's beat
   always_comb begin
