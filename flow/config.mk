@@ -87,9 +87,11 @@ export HOLD_SLACK_MARGIN = 5
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 
 # post-route ECO
-# The ECO times both modes at SS, TT and FF on extracted wires, so it adds the typical libraries. It
-# keeps the margins of timing repair there. Its extraction reads hold at FF within 2 ps of sign-off's
-# (lower on port inputs, up to 0.7 ps higher on shift paths), so 5 ps leaves over 4 ps at sign-off.
+# The ECO times both modes at SS, TT and FF on extracted wires, so it adds the typical libraries.
+# Its extraction reads setup about 8 ps below sign-off's, and the paths that bind are the cfg_clk reset and
+# clear paths into the event counters, so a 40 ps setup margin keeps over 45 ps at sign-off. Its hold at FF
+# reads within 2 ps of sign-off's (lower on port inputs, up to 0.7 ps higher on shift paths), and an 8 ps
+# hold margin keeps the fec_rx port registers above 8 ps at sign-off.
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS)
-export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN = 5
+export ECO_SETUP_MARGIN = 40
+export ECO_HOLD_MARGIN = 8
