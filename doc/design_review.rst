@@ -5,15 +5,16 @@ The plan of tarazed-llr was reviewed before any design work, by reviewers who
 had no part in it and worked from the requirements and the plan alone. They
 worked concrete cases through the plan and reported only faults that they could
 show. Rows R1 to R11 come from the review of the first plan, rows S1 to S6
-from a second review of the plan with those fixes, and rows C1 to C7 from a
-review of the plan as the Interface specification changed it. The fixes are part of the
-Interface specification and the Design plan. Later changes of the architecture
+from a second review of the plan with those fixes, rows C1 to C7 from a review
+of the plan as the Interface specification changed it, and rows D1 to D5 from a
+review of the plan with the ACK taken at R1 and the two-row start. The fixes
+are part of the Interface specification and the Design plan. Later changes of the architecture
 are reviewed the same way, and their rows are added to the table.
 
-Every testbench run in the table passes at commit 701874e, the models pass
-(``make model``), and the flow runs are those of ``runs/``. The workload
-figures of rows S3, S6 and C4 are from commit 9ada7fe with the two-way
-windows of long frames in the workload run. A row that is
+Every testbench run in the table passes on the RTL of commit f51639d, the
+models pass (``make model``), and the flow runs are those of ``runs/``. The
+workload figures of rows S3, S6 and C4 are of that RTL with the two-way windows
+of long and mixed frames in the workload run. A row that is
 still open says so. The message model is the model of the retry protocol between two
 engines over a link that loses and corrupts frames, in which either side can
 reset alone.
@@ -158,8 +159,10 @@ reset alone.
        rest of the loss is cut frames, because the TX does not know a frame's
        length at its start. A release-rate admission rule and an earlier
        resend were tried and not kept (runs 010 and 012).
-     - ``+test=workload``: long frames one way 76% of the beats, 71% at the
-       MAC; both ways 69%, 64 to 9,216 bytes both ways 70% at the MAC (open)
+     - ``+test=workload`` (seed 1, commit f51639d): long frames one way 76% of
+       the beats and 71% at the MAC, both ways 81% and 71%, 64 to 9,216 bytes
+       both ways 74% and 63%. One cut moves these figures by 2 to 3 points
+       (open)
    * - S4
      - Handshake outputs gated by the raw reset pin change asynchronously at a
        MAC and PCS that keep running, which can upset them.
@@ -187,11 +190,11 @@ reset alone.
        the two-way window came from two-row frames cut when the loop with the
        peer's wait passed 255 cycles, each followed by a 72-row wait. The RX
        takes the peer's ACK at R1, which cuts the block's share of the loop
-       from 9 to 7 cycles (run 009).
-     - ``+test=workload``, two-way window: the MAC is taken in 97% of the
-       cycles with 42 ACK frames, against 81% and 307 before and a best
-       schedule of 99.6%. A start rule that keeps a second row free reaches
-       99% and waits for a change of ``+test=rows`` (run 011)
+       from 9 to 7 cycles (run 009), and a frame starts only with two rows
+       free, so that no two-row frame is cut (run 011).
+     - ``+test=workload``, two-way window: the MAC is taken in 99% of the
+       cycles with 7 ACK frames, against 81% and 307 at commit 8bf0711 and a
+       best schedule of 99.6%
 
    * - C1
      - A repeated RESTART request is answered twice. The late answer reaches
@@ -227,7 +230,7 @@ reset alone.
      - No fix within nine SRAMs. The Interface specification states the limit
        per frame length (a loop of at most 257 - n cycles for n rows). With the
        ACK taken at R1 the block's share is 7 cycles, the testbench's loop is
-       253 cycles and frames of up to four rows run at full rate. The Design
+       253 cycles and frames of up to three rows run at full rate (D1). The Design
        plan gives the best rate beyond it, and the workload run measures it.
        Open with S3.
      - ``+test=workload``
@@ -256,6 +259,65 @@ reset alone.
      - The specification now promises a read in the first cycle and a write
        at the end of the second.
      - ``+test=resets``
+   * - D1
+     - With the two-row start, frames of two rows on a 255-cycle loop (and
+       frames of n rows on a loop of exactly 257 - n cycles) meet 256 rows in
+       use with a release in the same edge, which the rule does not count,
+       so a start waits one cycle in every 257 (99.6%). The plan claimed full
+       rate there.
+     - minor
+     - The rule is kept, since it ends the cuts of two-row frames that cost
+       the two-way short window 19% of the MAC rate. The Interface
+       specification, the TX plan and the integration notes now give full
+       rate for n <= 256 - L with frames of two rows or more.
+     - ``+test=workload`` with ``+link_delay=123`` gives 99 (run by hand,
+       not one of the bench's runs)
+   * - D2
+     - The closed form of the best rate used m = floor(255 / n), which is
+       wrong where n divides 256 (64 rows at a 255-cycle loop: 80.5%, not
+       75.6%).
+     - minor
+     - m = floor(256 / n), and the plan gives 256 / (L + n - 1) for such n.
+       No table entry changes.
+     - ``scripts/replay_bound.py``, which computes the schedule and not the
+       closed form
+   * - D3
+     - The ``REPLAY_TIMEOUT`` bound of 328 cycles left out the peer's wait for
+       the end of its own frame in traffic both ways, so a value just above
+       328 can expire for a frame that was not lost.
+     - minor
+     - The bound is 255 + 72 + 73 = 400 cycles on a 240 ns loop with
+       9,216-byte frames both ways. The reset value of 1,024 covers it.
+     - ``+test=timeouts``; the workload run counts 0 timeouts
+   * - D4
+     - With the ACK and NAK taken at R1 and RESTART at R3, a RESTART request
+       and an ACK two beats later reach the scheduler in one cycle, which the
+       plan said could not happen.
+     - minor
+     - The scheduler takes the pulses independently, and the RX plan now
+       says so. The effects commute, because a RESTART answer's number does
+       not depend on frees.
+     - ``+test=resets`` (an ACK and a NAK in each of the two beats after a
+       RESTART request)
+   * - D5
+     - The plan described the two-way bound as delaying every ACK until the
+       other end's next frame start, which deadlocks two ends that both wait
+       for rows.
+     - minor
+     - The plan now describes the script's rule: an ACK waits for the end of
+       the other end's frame in progress and goes out at once between frames.
+     - ``scripts/replay_bound.py``
+
+The review of the plan with the ACK at R1 and the two-row start (rows D1 to D5)
+also found sound, among others: an ACK taken at R1 rests on the same trusted
+slice as at R3, an ACK in a frame that is later lost, cut, a duplicate or ahead
+is still correct, the two-row start cannot deadlock or cut a two-row frame, and
+the loop arithmetic (9 cycles before, 7 now) and the rates for 12 and 73 rows
+stand. It noted three points on which the plan is silent: the budget of the
+path from R1 to the frame-table address (run 018 meets it, see the slack
+check), where the decrement of a NAK's first number lies (in the scheduler's
+address path, timed with it), and the reset value of the merge's last ACK
+number sent.
 
 The review also found these points tight but sound. They are checked as listed.
 

@@ -518,12 +518,14 @@ The block places these limits on the link and the peer:
   block takes 7 of them, so the peer and the link must return the ACK on
   ``fec_rx`` within 250 - n cycles of the frame's last ``pcs_tx`` beat. A
   peer and link that take 246 cycles, as in the testbench, meet this for
-  frames of up to four rows, and longer frames run at the rates given in the
+  frames of up to three rows (a frame of n rows of two or more needs one cycle
+  less, because a frame starts only with two rows free), and longer frames run at the rates given in the
   Design plan, section Replay rows and the ACK loop.
 * ``REPLAY_TIMEOUT`` must exceed the ACK loop plus the rows of the longest
+  frame, and in traffic both ways the peer's wait for the end of its own
   frame, or frames that were not lost are sent again and counted in
-  ``TIMEOUTS``. The reset value of 1,024 cycles covers a 240 ns loop with
-  9,216-byte frames.
+  ``TIMEOUTS``. That is 400 cycles on a 240 ns loop with 9,216-byte frames
+  both ways, which the reset value of 1,024 cycles covers.
 * Frames in flight when either end is reset are lost. The engine does not
   recover them, and the layers above it must.
 * The block adds the latencies of the Interface specification, section

@@ -512,9 +512,10 @@ last beat to the ``fec_rx`` beat that carries its ACK, is the peer's and the
 link's. Full rate with
 the PCS always ready therefore needs that loop to be at most 257 - n cycles.
 With a longer loop, rows run out in traffic without errors, frames are
-aborted and resent, and the rate falls below a beat per cycle. A peer and link
-that take 246 cycles make a 253-cycle loop, at which frames of up to four rows
-run at full rate. The workload run measures the rate for longer frames.
+aborted and resent, and the rate falls below a beat per cycle. Because a frame starts only with two rows free, a frame of two rows or more
+needs one cycle less (256 - n), and at exactly 257 - n cycles a start waits one
+cycle in every 257. A peer and link that take 246 cycles make a 253-cycle loop,
+at which frames of up to three rows run at full rate. The workload run measures the rate for longer frames.
 
 Link restart
 ~~~~~~~~~~~~

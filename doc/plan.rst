@@ -266,16 +266,20 @@ frame, taken in the MAC's order, gives the most frames per cycle. The schedule
 needs the frame's length at its start, which the TX does not have, so it is an
 upper bound for the TX.
 
-For frames of n rows the bound has a closed form. Let m = floor(255 / n), the
-most frames that can be held while the next one writes its first row. Frame j
-can write 256 - mn rows before frame j - m must be released, which takes L
-cycles after frame j - m ends. Consecutive groups of m frames therefore end at
+For frames of n rows the bound has a closed form. Let m = floor(256 / n), the
+most whole frames that the 256 rows hold. Frame j can write 256 - mn rows
+before frame j - m must be released, which takes L cycles after frame j - m
+ends. Consecutive groups of m frames therefore end at
 least L + (m + 1)n - 257 cycles apart, and the rate is
 
     rate = min(1, mn / (L + (m + 1)n - 257)).
 
+Where n divides 256 the first term is zero and the rate is 256 / (L + n - 1).
 Full rate needs n <= 257 - L. At L = 255 that is frames of one or two rows, at
-L = 253 frames of up to four rows. Frames of 12 rows reach 252/262 = 96.2% at
+L = 253 frames of up to four rows. The TX starts a frame only with two rows
+free, so at exactly n = 257 - L, with n of two or more, a start waits one cycle
+in every 257 (99.6%), and the TX itself reaches full rate for n <= 256 - L
+(frames of up to three rows at L = 253). Frames of 12 rows reach 252/262 = 96.2% at
 L = 255, and frames of 73 rows 219/290 = 75.5%.
 
 The tables below hold the bound for the frame sizes and mixes of the workload
@@ -284,8 +288,9 @@ schedule over 6,000 frames (``python3 scripts/replay_bound.py --loops
 255,253``). The mixes draw each length uniformly in bytes, as the testbench
 does. PCS counts data beats, spill beats included, and MAC counts MAC beats.
 For both ways the script runs the same schedule at both ends, each with its
-own frames of the same mix, and delays every ACK until the other end's next
-frame start. This two-way figure is the best of each end against the other's
+own frames of the same mix, starting together. An ACK that reaches the other
+end while that end is inside a frame waits until the frame ends, and one that
+arrives between frames goes out at once, as an ACK frame would. This two-way figure is the best of each end against the other's
 frame starts, not a proven bound, since a schedule that knew the peer's frame
 starts could end its frames just before them. Because the two ends settle into
 a fixed phase with frames of one length, the two-way figures for a single
@@ -395,9 +400,11 @@ for rows and the resend of the first rows are what separates the workload
 run's long-frame rate from the bound, and the run records give the
 figures.
 
-``REPLAY_TIMEOUT`` must exceed the loop plus the longest frame, or frames are
-resent that were not lost. At a 255-cycle loop and 9,216-byte frames that is
-328 cycles, well inside the reset value of 1,024.
+``REPLAY_TIMEOUT`` must exceed the loop plus the longest frame, and in traffic
+both ways the peer's wait for the end of its own frame, or frames are resent
+that were not lost. At a 255-cycle loop and 9,216-byte frames both ways that is
+255 + 72 + 73 = 400 cycles, plus any time that the peer's PCS stalls, well
+inside the reset value of 1,024.
 
 Clocks
 ------

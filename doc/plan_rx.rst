@@ -298,7 +298,11 @@ Each signal below comes from a register of the rank given.
      - a duplicate was dropped, a RESTART was received
 
 The three peer pulses are never set together in one beat, since a beat
-holds one start. The fields that travel with a pulse have no reset and hold no
+holds one start. They can still reach the scheduler in the same cycle, because
+the ACK and NAK are taken at R1 and the RESTART at R3: a RESTART request in one
+beat and an ACK two beats later arrive together. The scheduler takes them
+independently, and the two effects commute, because the number in a RESTART
+answer does not depend on frees. The fields that travel with a pulse have no reset and hold no
 meaning without it.
 
 The ACK and NAK need nothing from the in-order check: a data frame's ack_valid

@@ -467,9 +467,9 @@ most 7 cycles. Count 7 cycles for the block when you size a loop. A peer that
 takes at most 255 - 7 = 248
 cycles from the PCS transfer of a frame's last beat to the ``fec_rx`` transfer
 of the beat that carries its ACK therefore closes a 255-cycle loop, at which
-frames of one and two rows run at full rate. The testbench's peer takes 246
-cycles, which makes a loop of at most 253 cycles and gives full rate to frames
-of up to four rows. During a resend the free also
+frames of one row run at full rate and frames of two rows lose one cycle in 257
+to the two-row start. The testbench's peer takes 246 cycles, which makes a loop
+of at most 253 cycles and gives full rate to frames of up to three rows. During a resend the free also
 waits for the fetch reads, and the released rows wait for the end of the
 resend.
 
@@ -482,8 +482,10 @@ just covers.
 
 In the workload run with the testbench's peer set to 248 cycles (link delay 123
 each way, ``+link_delay=123``) the first window reaches ``tx_throughput_pct``
-100. At 250 cycles (link delay 124) it reaches 91, because frames of two rows
-then run out of rows and are aborted.
+99, because frames of two rows lose a cycle to the two-row start when the ring
+is full. At 250 cycles (link delay 124) it reaches 98. Before the two-row start
+it reached 100 and 91, because frames of two rows were then cut at their second
+row and waited for the rest of a longest frame.
 
 Unit signals
 ------------
