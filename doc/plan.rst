@@ -780,10 +780,11 @@ area by cause and the SLVT share.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 8bf0711. After it, an RTL change needs a reason from
-a report, a review or a failing test. The frozen RTL synthesizes to 48,425 cells,
-17,052 of them registers. At 46% starting utilization of the scan netlist and the
-nine SRAMs, and a core 1.25 times as tall as it is wide, the outline is:
+The RTL was first frozen at commit 8bf0711. After it, an RTL change needs a
+reason from a report, a review or a failing test. That RTL synthesized to 48,425
+cells, 17,052 of them registers, and the outline was sized from it. At 46%
+starting utilization of the scan netlist and the nine SRAMs, and a core 1.25
+times as tall as it is wide, the outline is:
 
 =================== ==============================
 Item                Value
@@ -799,6 +800,12 @@ The core width is a whole number of placement sites (0.054 um) and its height a 
 directly (``DIE_AREA`` and ``CORE_AREA``), so a later netlist change moves the starting utilization and
 not the die. The floorplan prints the utilization that the netlist reaches in the outline, and the
 floorplan check in CI fails a die that differs from it.
+
+The review of the TX rate under the ACK loop (Design review, rows S3, S6 and C4) gave the reason for
+two RTL changes after the first freeze: the peer's ACK and NAK are taken at R1 (commit 9ada7fe), and a
+frame starts only with two rows free (commit f51639d). The RTL is frozen again at commit f51639d, at
+the same outline. It synthesizes to 48,324 cells, 17,038 of them registers, and its scan netlist and
+the SRAMs take 45.98% of the core.
 
 .. include:: plan_tx.rst
 
