@@ -804,7 +804,7 @@ floorplan check in CI fails a die that differs from it.
 The review of the TX rate under the ACK loop (Design review, rows S3, S6 and C4) gave the reason for
 two RTL changes after the first freeze: the peer's ACK and NAK are taken at R1 (commit 9ada7fe), and a
 frame starts only with two rows free (commit f51639d). The RTL is frozen again at commit f51639d, at
-the same outline. It synthesizes to 48,324 cells, 17,038 of them registers, and its scan netlist and
+the same outline. It synthesizes to 48,315 cells, 17,038 of them registers, and its scan netlist and
 the SRAMs take 45.98% of the core.
 
 .. include:: plan_tx.rst
