@@ -303,7 +303,7 @@ wide at a 20 um pitch on M8 and M9. Join the chip grid to them over the full
 area, not only at the edge.
 
 The block is held to 2% static IR drop on each rail, measured from its M9
-pins. Run 007 reads 1.50% on ``VDD``, at the typical corner with the standard
+pins. Run 018 reads 1.50% on ``VDD``, at the typical corner with the standard
 cells' power from the workload run, 5 mW for each replay SRAM and 1.5 mW for
 the frame table. The drop in the chip grid down to the M9 pins comes on top of
 it and must fit in the chip's share of the budget.
@@ -387,34 +387,53 @@ Limits of the block
 -------------------
 
 The block moves a beat per cycle in each direction, with a TX latency of 4
-cycles and an RX latency of 5. Two TX rates fall short of that on the 240 ns
+cycles and an RX latency of 5. Three TX rates fall short of that on the 240 ns
 ACK loop, because 256 replay rows cannot hold the loop and a long frame at
-once. They are being measured again on the reworked TX, so the table leaves
-their figures open.
+once, and because the TX does not know a frame's length at its start and cuts
+the frames that run out of rows. The figures are from the workload run (seed 1)
+of run 018. The best schedule is the bound that the Design plan, section Replay
+rows and the ACK loop, derives for any admission policy at the testbench's
+253-cycle loop.
 
 .. list-table::
    :header-rows: 1
 
    * - Traffic, 240 ns loop
-     - Rate
-     - Measured as
-   * - frames of 1,518 to 9,216 bytes, TX
-     -
-     - share of the beats
-   * - short frames both ways, MAC TX
-     -
-     - share of the cycles in which the MAC is taken
+     - Beats at the PCS
+     - MAC taken
+     - Best schedule, MAC
+   * - frames of 1,518 to 9,216 bytes, one way
+     - 76%
+     - 71%
+     - 81.2%
+   * - frames of 1,518 to 9,216 bytes, both ways
+     - 81%
+     - 71%
+     - 74.7%
+   * - frames of 64 to 9,216 bytes, both ways
+     - 74%
+     - 63%
+     - 74.7%
+   * - frames of 64 to 247 bytes, both ways
+     - 99%
+     - 99%
+     - 99.6%
+
+Each long-frame window holds about 50 frames, so one cut frame moves its
+figure by 2 to 3 points. A shorter loop raises every rate. The peer and the
+link must return the ACK within 250 - n cycles of a frame's last beat for full
+rate with frames of n rows (249 - n for two rows or more).
 
 Hold-fix cells by cause
 -----------------------
 
-Hold repair adds 8,580 cells (581.2 um2) to the block, 5.94% of its 9,787.4 um2
+Hold repair adds 9,236 cells (603.0 um2) to the block, 6.14% of its 9,828.0 um2
 of standard cells, against the specification's limit of 8%. Each cell is
 counted under the cause of its worst hold path, the path through it with the
 smallest hold slack over SS, TT and FF in both modes. ``make measure`` writes
 the table (``build/flow/reports/hold_fix_by_cause.txt``) and every cell's class,
 corner, mode, slack and path ends (``hold_fix_cells.txt`` beside it) from the
-routed layout with extracted parasitics. The figures are of run 007.
+routed layout with extracted parasitics. The figures are of run 018.
 
 .. list-table::
    :header-rows: 1
@@ -424,52 +443,53 @@ routed layout with extracted parasitics. The figures are of run 007.
      - Area (um2)
      - Share of standard-cell area (%)
    * - port inputs
-     - 6,904
-     - 481.7
-     - 4.92
-   * - shift paths between tree branches
-     - 737
-     - 44.3
-     - 0.45
+     - 6,233
+     - 427.1
+     - 4.35
    * - other paths
-     - 745
-     - 43.4
-     - 0.44
+     - 2,033
+     - 118.6
+     - 1.21
+   * - shift paths between tree branches
+     - 794
+     - 46.8
+     - 0.48
    * - SRAM inputs
-     - 132
-     - 7.7
+     - 139
+     - 8.1
      - 0.08
    * - ``cfg_clk`` meeting ``core_clk``
-     - 33
+     - 35
      - 2.3
      - 0.02
    * - no timed hold path
-     - 29
-     - 1.7
-     - 0.02
+     - 2
+     - 0.1
+     - 0.00
    * - total
-     - 8,580
-     - 581.2
-     - 5.94
+     - 9,236
+     - 603.0
+     - 6.14
 
-The fast corner binds every timed cell, 8,520 in functional mode and 31 in
+The fast corner binds every timed cell, 9,200 in functional mode and 34 in
 shift mode. Shift paths are counted by their scan-input end. The project's
 script finds them in functional mode because, with the scan enable asserted,
 the clock-gate models pass only the falling edge of ``shift_clk``. The other
-paths include 155 cells (9.0 um2) on paths to output ports. The cells with no
-timed path are buffers on the ``scan_en`` net, which is constant in both
-modes, and one buffer on ``core_rst_n``, whose hold is not checked.
+paths include 1,177 cells (68.6 um2) on paths to output ports, 950 of them on
+``mac_rx_data``. The cells with no timed path are buffers on the reset inputs,
+whose hold is not checked.
 
-The port budgets give every input a minimum delay of 0 ps from the mean clock
-arrival at the registers, so hold repair assumes that data can change at the
-clock edge. That assumption costs the port-input row: 6,904 cells and
-481.7 um2, which is 4.92% of the standard-cell area and 83% of the hold-fix
-area. Nearly all of them are on ``mac_tx_data`` (3,988) and ``fec_rx_data``
-(2,703). Many have slack to spare at the fast corner (5,402 of them 30 ps or
-more), because repair worked on placement estimates with a 5 ps margin and
-10 ps more uncertainty at the port registers. If your chip can guarantee a
-larger minimum input delay at the MAC and PCS ports, most of this row can go,
-but only when the block is laid out again with that delay in its constraints.
+The port budgets give every input and output a minimum delay of 0 ps from the
+mean clock arrival at the registers, so hold repair assumes that data can
+change at the clock edge. That assumption costs the port-input row, 6,233 cells
+and 427.1 um2 (4.35% of the standard-cell area and 71% of the hold-fix area),
+and most of the 68.6 um2 on paths to outputs. Nearly all port-input cells are on
+``mac_tx_data`` (3,471) and ``fec_rx_data`` (2,585). Many have slack to spare at
+the fast corner (4,194 of them 30 ps or more), because repair worked on
+placement estimates with a 5 ps margin and 10 ps more uncertainty at the port
+registers. If your chip can guarantee a larger minimum delay at the MAC and PCS
+ports, most of these cells can go, but only when the block is laid out again
+with that delay in its constraints.
 
 The MAC
 -------
