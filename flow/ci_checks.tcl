@@ -1,8 +1,4 @@
 # Checks on the globally placed design
-#
-# Run from the flow's build folder with RESULTS_DIR and CHECK_SDC set. Every mode's SDC is held to
-# matching every object it names; the main mode also to timing every endpoint. The grid, the supply pins
-# and the macros are checked once, with the main mode.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set sdc_file $::env(CHECK_SDC)

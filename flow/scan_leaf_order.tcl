@@ -1,11 +1,4 @@
 # Scan chains ordered by clock-tree leaf, once the tree is built
-#
-# Global placement stitched each chain by location (scan_stitch.tcl). Each chain keeps its flops, its
-# ends and its lockup latch, but within each of its two clock segments (core_clk ahead of the latch,
-# cfg_clk behind it) the flops on one leaf net of the tree now follow one another. A leaf joins the
-# chain where its first flop stood in the location order, and keeps that order inside. Only a change of
-# leaf then puts two tree branches on one shift path, and those are the shift paths that need hold
-# buffers. The segment ahead of the latch ends with the flops on the latch's own leaf.
 
 set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
@@ -73,8 +66,9 @@ proc leaf_changes {elements} {
     return $changes
 }
 
-# Returns the flops of a segment with each leaf's flops together, in the order described above.
-# A leaf named in last goes to the end.
+# Returns the flops of a segment with each leaf's flops together. A leaf joins the segment where its
+# first flop stood in the location order of global placement, and keeps that order inside, so that only
+# a change of leaf puts two tree branches on one shift path. A leaf named in last goes to the end.
 proc leaf_order {flops {last ""}} {
     set groups [dict create]
     foreach flop $flops {

@@ -1,6 +1,4 @@
 # Own measurements on the routed layout
-#
-# The including Makefile may set PROJECT_DIR and FLOW_BUILD.
 
 PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow

@@ -1,6 +1,4 @@
 # Clock tree figures at one corner
-#
-# sta -exit scripts/clock_tree.tcl, with CORNER (SS, TT or FF), NETLIST, SPEF and SDC set.
 
 set corner $::env(CORNER)
 set skew_limit 80.0
