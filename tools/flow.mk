@@ -1,7 +1,4 @@
 # Synthesis, layout and equivalence targets
-#
-# Synthesis runs gatesyn, the layout runs OpenROAD-flow-scripts on laypnr, and the equivalence check runs
-# eqcheck. The including Makefile may set PROJECT_DIR, FLOW_BUILD and RTL_FILES.
 
 PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow

@@ -1,7 +1,4 @@
 # Scan shift simulation of the latest layout netlist
-#
-# The netlist of a stage database comes from laypnr, and the shift runs in poppy on the kit's cell models.
-# The including Makefile may set PROJECT_DIR, FLOW_BUILD, SCAN_BUILD and SCAN_NETLIST.
 
 PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow

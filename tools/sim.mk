@@ -1,7 +1,4 @@
 # Simulation targets
-#
-# The four-state reset check runs in poppy, with the kit's sequential cell models for the clock gates
-# and the project's own SRAM models. The including Makefile may set PROJECT_DIR and SIM_BUILD.
 
 PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow

@@ -1,6 +1,4 @@
 # Synthesis with gatesyn
-#
-# gatesyn tools/synth.tcl OUT_DIR SDC RTL_FILES..
 
 lassign $argv out_dir sdc_file
 set rtl_files [lrange $argv 2 end]

@@ -1,6 +1,4 @@
 # Block abstract, in laypnr
-#
-# Run with VIEWS_ODB and VIEWS_LEF set.
 
 read_db $::env(VIEWS_ODB)
 

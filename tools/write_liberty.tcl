@@ -1,13 +1,12 @@
 # Liberty timing model of one corner, in laypnr
-#
-# Run with VIEWS_CORNER (SS, TT or FF), VIEWS_ODB, VIEWS_SPEF, VIEWS_SDC and VIEWS_LIB set. Only one corner
-# is loaded a session, since with several the faster views take the slow corner's clock-to-output.
 
 set design tarazed_llr
 set corner $::env(VIEWS_CORNER)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 # read the corner's cells and the SRAMs' single view
+# Only one corner is loaded a session, since with several the faster views take the slow corner's
+# clock-to-output.
 # Each file is named with its date, since the kit holds two FF libraries of the simple RVT cells.
 foreach vt {L R SL} {
     foreach library [list AO_${vt}VT_${corner}_nldm_211120 INVBUF_${vt}VT_${corner}_nldm_220122 \

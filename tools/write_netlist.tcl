@@ -1,9 +1,9 @@
 # Netlist of a flow stage for the equivalence check, in laypnr
-#
-# Run from the flow's build folder with EQ_ODB and EQ_NETLIST set. The scan outputs come off, since the
-# RTL ties them low and the chains drive them, and so do the taps, which have no function.
 
 read_db $::env(EQ_ODB)
+
+# take off the scan outputs and the taps
+# The RTL ties the scan outputs low and the chains drive them, and the taps have no function.
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
     if {[string match scan_out* [$bterm getName]]} {

@@ -1,7 +1,4 @@
 # Placed DEF and slow-corner timing, in laypnr
-#
-# laypnr reads only its own database, so the placed design leaves the flow as DEF for sign-off and the
-# open tools. Run from the flow's build folder with PLACED_STAGE and PLACED_DEF set.
 
 set design tarazed_llr
 set results results/asap7/$design/base
