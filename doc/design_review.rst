@@ -107,8 +107,9 @@ reset alone.
      - The SRAM clock pins are clocked 40 to 60 ps early inside the skew limit,
        hold repair may use the HB delay cells, and the chains are stitched by
        location and then ordered by clock-tree leaf.
-     - runs 003 to 007, hold-fix area by cause (7.13% in run 005; 5.94% in
-       run 007, of which shift paths 0.52%)
+     - runs 003 to 018, hold-fix area by cause (7.13% in run 005; 5.94% in
+       run 007; 6.14% in run 018, of which shift paths 0.48% by the worst-path
+       attribution of run 014)
    * - R10
      - East of the third pin channel all 1,024 read bits would cross the last
        SRAM on M6, the only horizontal layer over it, which leaves too few
@@ -116,8 +117,9 @@ reset alone.
      - minor
      - The read data of the two eastern pairs goes north on M5 and M7 into the
        TX band, which is at least 65 um tall.
-     - runs 004 to 007: detailed routing clean; in run 007 no gcell edge over
-       the global route's reserve (7 in run 005, on M2 above the SRAM row)
+     - runs 004 to 018: detailed routing clean; in run 007 no gcell edge over
+       the global route's reserve (7 in run 005, on M2 above the SRAM row; 2 in
+       run 018, on M5 at the mouth of one SRAM pin channel, with free tracks)
    * - R11
      - A 120-byte frame fills its beat and needs a spill beat. The MAC is then
        taken only in alternate cycles, while a rate counted at the PCS still
@@ -328,10 +330,10 @@ The review also found these points tight but sound. They are checked as listed.
      - Checked by
    * - ``pcs_tx_ready`` reaches the T3 clock gates with 10 to 30 ps to spare
        at the slow corner
-     - run 007 (sign-off run 008), slack at SS: met, setup +45.0 ps worst of
-       all paths
+     - run 018, slack at SS: met, setup +47.5 ps worst of all paths (+45.0 ps
+       in run 007)
    * - insertion delay meets 350 ps only with LVT clock buffers
-     - run 007: 273.9 ps at SS with LVT tree buffers
+     - run 018: 265.3 ps at SS with LVT tree buffers (273.9 ps in run 007)
    * - sequence wrap against a window of 256
      - ``+test=wrap``
    * - recovery from a lost NAK

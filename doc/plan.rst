@@ -624,7 +624,8 @@ rest. Global routing then left a few gcell edges on M2 one track over its
 reserve there (runs 002 to 005). The target density is 0.50, and for global
 placement only a partial blockage holds the 14 um strip above the row to 45%;
 it is taken off before legalization. Global routing then ends with no edge
-over its reserve (run 007).
+over its reserve (run 007), or with 2 on M5 at the mouth of one SRAM pin
+channel, with free tracks left (run 018).
 
 Pins
 ~~~~
