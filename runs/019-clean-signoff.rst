@@ -27,5 +27,4 @@ mutant (100% of all and of the control mutants; two are proved equivalent), wher
 left mutants 25 and 93. Coverage is 100% of lines and 99.2% of branches.
 
 Not judged: the TX rates of long frames and of mixed frames both ways (``signoff/pending``), which no
-locked goal bounds, and the 2 gcell edges over the global route's reserve, which the routing check
-does not count.
+locked goal bounds. The 2 gcell edges of global routing over the flow's reserve stay as in run 018.
