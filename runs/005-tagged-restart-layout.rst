@@ -21,23 +21,23 @@ mutants and the port audit's constraint checks) and ``make signoff-early`` on th
     SIGNOFF PARTIAL tarazed_llr (not signed off): 21 passed; not applicable: antenna
     PASS  sdc          21 of 21 items passed     (early run on 6_final.def)
 
-========================================= ========== ==========
-Figure                                    Run 004    Run 005
-========================================= ========== ==========
-Setup WNS, func SS (ps)                   38.6       43.3
-Setup WNS, func TT / FF (ps)              190.5/255.6 180.2/240.7
+========================================= ============= =============
+Figure                                    Run           004
+========================================= ============= =============
+Setup WNS, func SS (ps)                   38.6          43.3
+Setup WNS, func TT / FF (ps)              190.5/255.6   180.2/240.7
 Hold WNS, func SS / TT / FF (ps)          23.3/12.3/4.3 20.6/9.1/4.6
-Hold WNS, shift SS / TT / FF (ps)         10.6/2.3/2.2 20.9/10.2/4.6
-core_clk skew / insertion, SS (ps)        72.0/265.7 69.1/258.7
-cfg_clk insertion, SS (ps)                261.0      235.7
-Insertion difference, SS (ps)             4.7        23.0
-SRAM clock offsets, SS (ps)               45.2-49.7  42.2-48.8
-Hold-fix cells, share of cell area        7.44%      7.13%
-SLVT share of cells                       1.6%       2.1%
-Static IR drop, VDD                       1.48%      1.49%
-Gcell edges over the reserve              3          7
-Power, workload at TT (mW)                99.2       100.3
-========================================= ========== ==========
+Hold WNS, shift SS / TT / FF (ps)         10.6/2.3/2.2  20.9/10.2/4.6
+core_clk skew / insertion, SS (ps)        72.0/265.7    69.1/258.7
+cfg_clk insertion, SS (ps)                261.0         235.7
+Insertion difference, SS (ps)             4.7           23.0
+SRAM clock offsets, SS (ps)               45.2-49.7     42.2-48.8
+Hold-fix cells, share of cell area        7.44%         7.13%
+SLVT share of cells                       1.6%          2.1%
+Static IR drop, VDD                       1.48%         1.49%
+Gcell edges over the reserve              3             7
+Power, workload at TT (mW)                99.2          100.3
+========================================= ============= =============
 
 All own measurements pass (``make measure``), as does the scan shift through the 32 chains of 533
 flops. The cfg_clk tree now lands 23 ps before core_clk, against 5 ps in run 004, inside the 50 ps

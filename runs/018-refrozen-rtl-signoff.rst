@@ -1,5 +1,5 @@
 018: the refrozen RTL at the frozen outline, with the post-route ECO
-===================================================================
+====================================================================
 
 This run laid out the RTL frozen again at commit f51639d (the ACK and NAK taken at R1, and a frame
 started only with two rows free) at the frozen outline, with the post-route ECO at the margins of
