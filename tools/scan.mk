@@ -3,11 +3,12 @@
 PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
-SCAN_BUILD ?= $(PROJECT_DIR)/build/scan
+LAYOUT_VARIANT ?= base
+SCAN_BUILD ?= $(PROJECT_DIR)/build/scan$(if $(filter-out base,$(LAYOUT_VARIANT)),-$(LAYOUT_VARIANT))
 SCAN_THREADS ?= 2
 
 # the stage that the flow wrote last, from global placement on, when the chains are stitched
-SCAN_RESULTS = $(FLOW_BUILD)/results/asap7/tarazed_llr/base
+SCAN_RESULTS = $(FLOW_BUILD)/results/asap7/tarazed_llr/$(LAYOUT_VARIANT)
 SCAN_STAGES = 3_3_place_gp.odb 3_4_place_resized.odb 3_5_place_dp.odb 3_place.odb 4_1_cts.odb 4_cts.odb \
     5_1_grt.odb 5_2_route.odb 5_3_fillcell.odb 5_route.odb 6_final.v
 SCAN_CANDIDATES = $(wildcard $(addprefix $(SCAN_RESULTS)/,$(SCAN_STAGES)))

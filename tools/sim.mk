@@ -5,7 +5,8 @@ FLOW_HOME ?= /opt/orfs/flow
 SIM_BUILD ?= $(PROJECT_DIR)/build/sim
 SIM_THREADS ?= 4
 
-SIM_RTL = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json)
+SIM_DESIGN ?= $(PROJECT_DIR)/design.json
+SIM_RTL = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SIM_DESIGN))
 SIM_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SIM_MODELS = tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv
 POPPY = poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) -v $(SIM_CELLS)

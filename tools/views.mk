@@ -3,9 +3,10 @@
 PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
-VIEWS_DIR ?= $(PROJECT_DIR)/build/views
+LAYOUT_VARIANT ?= base
+VIEWS_DIR ?= $(PROJECT_DIR)/build/views$(if $(filter-out base,$(LAYOUT_VARIANT)),-$(LAYOUT_VARIANT))
 VIEWS_THREADS ?= 4
-VIEWS_RESULTS = $(FLOW_BUILD)/results/asap7/tarazed_llr/base
+VIEWS_RESULTS = $(FLOW_BUILD)/results/asap7/tarazed_llr/$(LAYOUT_VARIANT)
 VIEWS_LAYPNR = /usr/local/bin/laypnr -threads $(VIEWS_THREADS) -exit
 VIEWS_OPENROAD = openroad -no_splash -no_init -threads $(VIEWS_THREADS) -exit
 VIEWS_CHECK = $(VIEWS_DIR)/check
