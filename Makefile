@@ -2,6 +2,7 @@
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 CONFIG := signoff/tarazed_llr.toml
+ECO1_CONFIG := signoff/tarazed_llr_eco1.toml
 SIGNOFF_OUT := build/signoff
 FINAL_DEF = $(RESULTS)/6_final.def
 
@@ -9,20 +10,22 @@ include tools/flow.mk
 include tools/sim.mk
 include tools/scan.mk
 include tools/views.mk
+include tools/eco.mk
 include mk/measure.mk
 include mk/model.mk
 
 # checks of the sign-off command on the routed layout, all but the port audit
 LAYOUT_CHECKS = lock,design,bench,gatesim,coverage,mutants,size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,goals
 
-.PHONY: all test ci check-lock check-bench check-early signoff signoff-layout signoff-early signoff-full handoff
+.PHONY: all test ci check-lock check-bench check-early signoff signoff-layout signoff-early signoff-full handoff \
+    check-eco1 signoff-eco1 signoff-eco1-full signoff-eco1-layout
 
 all: route
 
 # the checks that CI runs
 test: ci
 
-ci: check-lock check-bench xcheck xcheck-selftest ci-flow check-early
+ci: check-lock check-bench check-eco1 eco1-cases eco1-cases-frozen xcheck xcheck-selftest ci-flow check-early
 
 check-lock:
 	signoff lock
@@ -30,6 +33,10 @@ check-lock:
 # lock, design and testbench, with coverage (from RTL freeze on) and mutants
 check-bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
+
+# the ECO's configuration on its patched copy: lock, design and testbench, so that the patch keeps applying
+check-eco1: eco1-tree
+	signoff run $(ECO1_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/eco1_bench
 
 # constraints and taps on the globally placed design
 check-early: ci-flow
@@ -56,6 +63,26 @@ signoff-early:
 signoff-full:
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full
 
+# ECO 1 (release 1.1) from a clean checkout: release 1.0's layout, the ECO, the whole run of the command on
+# the ECO's configuration, and the own scripts on the ECO layout and the patched RTL
+ECO1_SIM = SIM_DESIGN=$(PROJECT_DIR)/build/eco1/design.json SIM_BUILD=$(PROJECT_DIR)/build/sim-eco1
+
+signoff-eco1: eco1
+	status=0; \
+	$(MAKE) signoff-eco1-full || status=1; \
+	$(MAKE) measure LAYOUT_VARIANT=eco1 || status=1; \
+	$(MAKE) scan-sim LAYOUT_VARIANT=eco1 || status=1; \
+	$(MAKE) xcheck $(ECO1_SIM) || status=1; \
+	exit $$status
+
+signoff-eco1-full:
+	signoff run $(ECO1_CONFIG) --out $(SIGNOFF_OUT)/eco1_full
+
+signoff-eco1-layout:
+	signoff run $(ECO1_CONFIG) --only $(LAYOUT_CHECKS),frozen --out $(SIGNOFF_OUT)/eco1_layout
+
 # hand-off views from the final database, each checked in a session of its own
-handoff: route
+# LAYOUT_VARIANT=eco1 builds the views of release 1.1 into build/views-eco1.
+LAYOUT_VARIANT ?= base
+handoff: $(if $(filter eco1,$(LAYOUT_VARIANT)),eco1,route)
 	$(MAKE) views

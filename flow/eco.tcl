@@ -155,16 +155,19 @@ foreach inst [$block getInsts] {
 }
 
 # repair on the extracted wires
+# A functional ECO on the released layout passes options that keep every start cell in its place.
+proc repair_options {name} {
+    return [expr {[info exists ::env($name)] ? $::env($name) : ""}]
+}
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_design {*}[repair_options ECO_DESIGN_REPAIR_ARGS]
+repair_timing -setup -setup_margin $setup_margin {*}[repair_options ECO_SETUP_REPAIR_ARGS]
 
 # pad the endpoints under the hold margin
 # A repair that also pads endpoints which meet the margin narrowly put 357 buffers into this layout for
 # 4 endpoints under 5 ps. ECO_HOLD_REPAIR_ARGS, set with the tools, holds it to those under the margin.
-set hold_options [expr {[info exists ::env(ECO_HOLD_REPAIR_ARGS)] ? $::env(ECO_HOLD_REPAIR_ARGS) : ""}]
-repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+repair_timing -hold -hold_margin $hold_margin {*}[repair_options ECO_HOLD_REPAIR_ARGS]
 
 # list what the repair changed
 set added {}

@@ -3,11 +3,14 @@
 PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
-MEASURE_RESULTS = $(FLOW_BUILD)/results/asap7/tarazed_llr/base
+# LAYOUT_VARIANT=eco1 measures the layout of ECO 1 (release 1.1), with its reports in a folder of their own.
+LAYOUT_VARIANT ?= base
+MEASURE_RESULTS = $(FLOW_BUILD)/results/asap7/tarazed_llr/$(LAYOUT_VARIANT)
+MEASURE_REPORTS ?= $(FLOW_BUILD)/reports$(if $(filter-out base,$(LAYOUT_VARIANT)),/$(LAYOUT_VARIANT))
 MEASURE_NETLIST ?= $(MEASURE_RESULTS)/6_final.v
 MEASURE_SPEF ?= $(MEASURE_RESULTS)/6_final.spef
 MEASURE_FLOORPLAN ?= $(FLOW_BUILD)/floorplan.def
-HOLD_FIX_REPORT ?= $(FLOW_BUILD)/reports/hold_fix_by_cause.txt
+HOLD_FIX_REPORT ?= $(MEASURE_REPORTS)/hold_fix_by_cause.txt
 ASAP7_LEF = $(FLOW_HOME)/platforms/asap7/lef
 export FLOW_HOME
 
@@ -23,12 +26,12 @@ measure:
 
 # skew, insertion delay and SRAM clock offset, one corner a session
 measure-clock-tree:
-	@status=0; \
+	@mkdir -p $(MEASURE_REPORTS); status=0; \
 	for corner in SS TT FF; do \
 	    CORNER=$$corner NETLIST=$(MEASURE_NETLIST) SPEF=$(MEASURE_SPEF) SDC=$(PROJECT_DIR)/constraints/func.sdc \
 	        sta -no_splash -exit $(PROJECT_DIR)/scripts/clock_tree.tcl 2>&1 | grep -v "^Warning" \
-	        | tee $(FLOW_BUILD)/reports/clock_tree_$$corner.txt | grep "^clock tree\|^pass\|^FAIL"; \
-	    grep -q "^clock tree: pass" $(FLOW_BUILD)/reports/clock_tree_$$corner.txt || status=1; \
+	        | tee $(MEASURE_REPORTS)/clock_tree_$$corner.txt | grep "^clock tree\|^pass\|^FAIL"; \
+	    grep -q "^clock tree: pass" $(MEASURE_REPORTS)/clock_tree_$$corner.txt || status=1; \
 	done; \
 	exit $$status
 
@@ -36,8 +39,8 @@ measure-clock-tree:
 # Each corner and mode is timed in its own session, three at a time. A SPEF name may hold {corner}, which
 # is replaced by SS, TT or FF.
 HOLD_FIX_SPEF ?= $(MEASURE_SPEF)
-HOLD_FIX_PATHS ?= $(FLOW_BUILD)/reports/hold_fix_paths
-HOLD_FIX_CELLS ?= $(FLOW_BUILD)/reports/hold_fix_cells.txt
+HOLD_FIX_PATHS ?= $(MEASURE_REPORTS)/hold_fix_paths
+HOLD_FIX_CELLS ?= $(MEASURE_REPORTS)/hold_fix_cells.txt
 measure-hold-fix:
 	@mkdir -p $(HOLD_FIX_PATHS); rm -f $(HOLD_FIX_PATHS)/hold_fix_paths_*.txt $(HOLD_FIX_PATHS)/*.log $(HOLD_FIX_REPORT); status=0; \
 	for mode in func shift; do \
