@@ -16,10 +16,12 @@ ORFS_ECO = $(MAKE) -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW_BUILD) \
     OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(FLOW_THREADS) SKIP_REPORT_METRICS=1 FLOW_VARIANT=eco1
 ECO1_SETUP_MARGIN ?= 45
+# release 1.0's worst hold at TT in functional mode, as the ECO's extraction reads it, and a little more
+ECO1_HOLD_FLOOR ?= func_TT 16.5
 ECO1_TIMING = ECO_SETUP_MARGIN=$(ECO1_SETUP_MARGIN) \
     ECO_DESIGN_REPAIR_ARGS="-match_cell_footprint" \
     ECO_SETUP_REPAIR_ARGS="-sequence vt_swap -match_cell_footprint -skip_last_gasp" \
-    ECO_HOLD_REPAIR_ARGS="-hold_missed_only -match_cell_footprint"
+    ECO_HOLD_REPAIR_ARGS="-hold_missed_only -match_cell_footprint" ECO_HOLD_FLOOR="$(ECO1_HOLD_FLOOR)"
 
 .PHONY: eco1-tree eco1-synth eco1 eco1-clean
 
