@@ -9,6 +9,46 @@ AXI4-Lite on ``cfg_clk``. Its ports and registers are specified in the
 Interface specification, and its floorplan, clocking and budgets in the Design
 plan.
 
+Releases
+--------
+
+Two releases of the block exist. They share the outline, the pins, the ports,
+the clock trees, the scan chains and the timing budgets, so either one drops
+into the same place at the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``ID`` (0x000)
+     - Event counters (0x020 to 0x044)
+   * - 1.0
+     - 0x4C4C5201
+     - wrap from 0xFFFFFFFF to 0
+   * - 1.1
+     - 0x4C4C5202
+     - stop at 0xFFFFFFFF
+
+Software tells the two apart by reading ``ID``. In release 1.1 an increment
+that would take a counter past 0xFFFFFFFF leaves it at 0xFFFFFFFF until a
+write or ``core_rst_n`` clears it, whatever the size of the increment. On a
+failing link ``UNCORR_CODEWORDS`` can grow by up to four a cycle, so a wrapping
+counter could return to a small value within about a second, and software that
+polls more slowly would read a failing link as a clean one. A clear still acts
+as before, and an event at the clearing edge still counts after it. Nothing
+else changes in function.
+
+Release 1.1 is a functional ECO on the routed layout of release 1.0. Its 314
+new gates sit in sites that fill cells held, every cell of release 1.0 keeps
+its place, and no register was added. The ECO also gave two of the clear toggle
+registers and a few dozen gates on the counters' paths the fast threshold in
+the same footprint. The hand-off views of either release come from the same
+target: ``make handoff`` builds release 1.0's into ``build/views``, and
+``make handoff LAYOUT_VARIANT=eco1`` builds release 1.1's into
+``build/views-eco1``. Use the views of the release that you place, because the
+Liberty models differ at the ``s_axil_araddr`` inputs, which the new ``ID``
+decode loads.
+
 Instantiating the block
 -----------------------
 

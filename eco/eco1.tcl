@@ -249,6 +249,69 @@ proc traced_from {net register} {
     return $parity
 }
 
+# Returns 1 if a net is a copy of a register's output through buffers and inverters.
+proc copy_of {net register} {
+    set source [[$register findITerm QN] getNet]
+    for {set depth 0} {$depth < 6} {incr depth} {
+        if {$net eq $source} {
+            return 1
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
+# AND terms of the AND-OR cells that drive register inputs
+set and_or_terms {
+    AO21 {{A1 A2} {B}}
+    AO22 {{A1 A2} {B1 B2}}
+    AO32 {{A1 A2 A3} {B1 B2}}
+    AO33 {{A1 A2 A3} {B1 B2 B3}}
+    AO221 {{A1 A2} {B1 B2} {C}}
+    AO331 {{A1 A2 A3} {B1 B2 B3} {C}}
+}
+
+# Makes a register's next value one when saturate is high.
+# Where an AND-OR cell drives the register, saturate is ORed into each input of the term that holds the
+# register's own value, since (a | s) & (b | s) = a & b | s. That term's inputs arrive early, and the sum
+# term, on the slowest paths from the clear toggles, keeps its delay. Elsewhere an OR goes before the
+# register. A net that several registers' terms share gets one OR, kept in the named dict.
+proc saturate_bit {flop saturate cache_name} {
+    upvar $cache_name cache
+    set next [[$flop findITerm D] getNet]
+    set gate [[$next getFirstOutput] getInst]
+    set kind [regsub {x[0-9p]+_ASAP7_75t_[A-Z]+$} [[$gate getMaster] getName] ""]
+    set term {}
+    if {[dict exists $::and_or_terms $kind] && [llength [$next getITerms]] == 2} {
+        foreach pins [dict get $::and_or_terms $kind] {
+            foreach pin $pins {
+                if {[copy_of [[$gate findITerm $pin] getNet] $flop]} {
+                    set term $pins
+                }
+            }
+        }
+    }
+    if {![llength $term]} {
+        lassign [split_load [$flop getName] D] next saturated_next
+        add_cell OR2x2_ASAP7_75t_SL [list $next $saturate] [list $flop] $saturated_next
+        return
+    }
+    foreach pin $term {
+        set iterm [$gate findITerm $pin]
+        set net [$iterm getNet]
+        if {![dict exists $cache $net]} {
+            dict set cache $net [add_cell OR2x2_ASAP7_75t_R [list $net $saturate] [list $gate]]
+        }
+        touch $net
+        $iterm disconnect
+        $iterm connect [dict get $cache $net]
+    }
+}
+
 # reset nets
 # The synchronizers' outputs and the first stages of their trees lie on the slowest paths, which run from
 # cfg_clk into the counters, so the new loads hang on a leaf of each tree through one new buffer.
@@ -300,7 +363,7 @@ for {set counter 0} {$counter < 10} {incr counter} {
     set toggle "u_csr_axil/clear_toggle\[$counter\]\$_SDFFE_PP0P_"
     set toggle_copy [pin_net $seen D]
     set compare [expr {[traced_from $toggle_copy $toggle] ? "XOR2x1_ASAP7_75t_R" : "XNOR2x1_ASAP7_75t_R"}]
-    set changed [add_cell $compare [list [pin_net $seen QN] $toggle_copy] [concat [list [find_inst $seen]] $flops]]
+    set changed [add_cell $compare [list [pin_net $seen QN] $toggle_copy] [list [find_inst $seen]]]
     set no_clear [add_cell NAND2x1_ASAP7_75t_R [list $changed $cfg_reset_n] $flops]
 
     if {![dict exists $increments $counter]} {
@@ -316,7 +379,9 @@ for {set counter 0} {$counter < 10} {incr counter} {
     # carry out of the low bits, from complements
     set width [llength [dict get $increments $counter]]
     set carry_n [carry_out_n [lrange $counts 0 [expr {$width - 1}]] \
-                     [lmap step [dict get $increments $counter] {pin_net $step QN}] \
+                     [lmap step [dict get $increments $counter] {
+                         add_cell BUFx2_ASAP7_75t_R [list [pin_net $step QN]] [list [find_inst $step]]
+                     }] \
                      [lmap flop [lrange $flops 0 [expr {$width - 1}]] step [dict get $increments $counter] {
                          list $flop [find_inst $step]
                      }]]
@@ -327,28 +392,16 @@ for {set counter 0} {$counter < 10} {incr counter} {
     set saturate [add_cell AND3x1_ASAP7_75t_R [list $overflow $no_clear $core_reset_n] $flops]
 
     # force every bit to one
+    set saturated_nets {}
     for {set group 0} {$group < 4} {incr group} {
         set group_flops [lrange $flops [expr {$group * 8}] [expr {$group * 8 + 7}]]
         set saturate_copy [add_cell BUFx4_ASAP7_75t_R [list $saturate] $group_flops]
         foreach flop $group_flops {
-            lassign [split_load [$flop getName] D] next saturated_next
-            add_cell OR2x2_ASAP7_75t_SL [list $next $saturate_copy] [list $flop] $saturated_next
+            saturate_bit $flop $saturate_copy saturated_nets
         }
     }
 }
 puts "eco1: counters done, [llength $added_cells] cells so far"
-
-# launch the slowest lengthened paths sooner
-# The OR at each register input of counters 0 to 2 lengthens the paths from their clear toggles by about
-# 20 ps. Toggles 2 and 3 already have the fast threshold; 0 and 1 get it too, in the same footprint.
-foreach counter {0 1} {
-    set toggle [find_inst "u_csr_axil/clear_toggle\[$counter\]\$_SDFFE_PP0P_"]
-    set fast [$db findMaster [regsub {_ASAP7_75t_[A-Z]+$} [[$toggle getMaster] getName] _ASAP7_75t_SL]]
-    if {[[$toggle getMaster] getName] ne [$fast getName]} {
-        puts "eco1: swapped [$toggle getName] from [[$toggle getMaster] getName] to [$fast getName]"
-        $toggle swapMaster $fast
-    }
-}
 
 # identity 0x4C4C5202
 # A read of word 0 clears bit 0 and sets bit 1 of the read data.

@@ -169,6 +169,31 @@ repair_timing -setup -setup_margin $setup_margin {*}[repair_options ECO_SETUP_RE
 # 4 endpoints under 5 ps. ECO_HOLD_REPAIR_ARGS, set with the tools, holds it to those under the margin.
 repair_timing -hold -hold_margin $hold_margin {*}[repair_options ECO_HOLD_REPAIR_ARGS]
 
+# pad the endpoints under a scene's floor
+# ECO_HOLD_FLOOR names a scene and a hold slack in ps. A functional ECO on a released layout keeps the
+# release's hold at that scene, so an endpoint that falls under the floor there gets a delay cell before it.
+if {[info exists ::env(ECO_HOLD_FLOOR)]} {
+    lassign $::env(ECO_HOLD_FLOOR) floor_scene floor
+    if {[lsearch -exact $scenes $floor_scene] < 0} {
+        error "eco: no scene $floor_scene for the hold floor"
+    }
+    with_output_to_variable report {report_checks -path_delay min -scenes $floor_scene -slack_max $floor \
+                                        -group_path_count 1000 -endpoint_path_count 1 -format end -no_line_splits}
+    set padded 0
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> pin slack]} continue
+        incr padded
+        # The register keeps its cell and place; only the net at its pin changes.
+        set load [[$block findITerm $pin] getInst]
+        $load setDoNotTouch 0
+        insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [get_pins $pin] \
+            -buffer_name hold_floor_$padded -net_name hold_floor_net_$padded
+        $load setDoNotTouch [expr {$load in $kept_cells}]
+        puts "eco: $pin padded, hold $slack ps at [scene_label $floor_scene] under the floor of $floor ps"
+    }
+    puts "eco: $padded endpoints padded to the hold floor of $floor ps at [scene_label $floor_scene]"
+}
+
 # list what the repair changed
 set added {}
 set resized {}

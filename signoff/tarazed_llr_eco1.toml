@@ -89,3 +89,32 @@ reason = "registers are word-aligned, so the two low address bits are ignored, a
 what = "unread_input"
 names = ["s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
 reason = "no register has a writable bit above bit 15, and a counter clears on any write with a strobe set"
+
+# ECO targets on the frozen check's figures
+# Every cell of release 1.0 keeps its place, so the change needs no new placement of the rest.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# No cell of release 1.0 is taken out; fill that the new cells displace does not count.
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+# The change itself takes 344 gates, each printed by eco/eco1.tcl; the timing ECO adds delay cells only
+# where an endpoint would fall under the hold margin or release 1.0's hold at TT, a few at most.
+[[goal]]
+figure = "cells_added"
+max = 360
+
+# Threshold swaps of the timing ECO, in the same footprint and place.
+[[goal]]
+figure = "cells_resized"
+max = 40
+
+# Each new gate brings its output net, and each tapped or moved pin reroutes its net whole, so the nets
+# rerouted stay within three for each cell added.
+[[goal]]
+figure = "nets_rerouted_per_cell_added"
+value = "nets_rerouted / cells_added"
+max = 3.0
