@@ -38,11 +38,12 @@ polls more slowly would read a failing link as a clean one. A clear still acts
 as before, and an event at the clearing edge still counts after it. Nothing
 else changes in function.
 
-Release 1.1 is a functional ECO on the routed layout of release 1.0. Its 314
-new gates sit in sites that fill cells held, every cell of release 1.0 keeps
-its place, and no register was added. The ECO also gave two of the clear toggle
-registers and a few dozen gates on the counters' paths the fast threshold in
-the same footprint. The hand-off views of either release come from the same
+Release 1.1 is a functional ECO on the routed layout of release 1.0. Its 344
+new gates and two delay cells sit in sites that fill cells held, every cell of
+release 1.0 keeps its place, and no register was added, so the clock trees and
+the scan chains are those of release 1.0. The ECO also gave 18 gates near the
+counters another threshold in the same footprint. The hand-off views of either
+release come from the same
 target: ``make handoff`` builds release 1.0's into ``build/views``, and
 ``make handoff LAYOUT_VARIANT=eco1`` builds release 1.1's into
 ``build/views-eco1``. Use the views of the release that you place, because the
