@@ -11,7 +11,7 @@ SIM_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_
 SIM_MODELS = tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv
 POPPY = poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) -v $(SIM_CELLS)
 
-.PHONY: xcheck xcheck-selftest
+.PHONY: xcheck xcheck-selftest xcheck-netlist xcheck-netlist-selftest
 
 # no control output unknown after both resets
 xcheck:
@@ -29,3 +29,27 @@ xcheck-selftest:
 	    tests/xcheck/tarazed_llr_xcheck.sv +skip_reset > $(SIM_BUILD)/xcheck_selftest.log 2>&1; then \
 	    echo "xcheck-selftest: the check passed without resets"; exit 1; \
 	else grep -E "XCHECK FAIL" $(SIM_BUILD)/xcheck_selftest.log; echo "xcheck-selftest: failed as it should"; fi
+
+# the same check on a layout netlist, with the kit's cell models and no delays
+# The kit's models carry RVT names only, so each threshold gets a renamed copy in the build folder.
+LAYOUT_VARIANT ?= base
+XCHECK_NETLIST ?= $(PROJECT_DIR)/build/flow/results/asap7/tarazed_llr/$(LAYOUT_VARIANT)/6_final.v
+XCHECK_KIT_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+XCHECK_NETLIST_RUN = cd $(PROJECT_DIR) && poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) -nospecify \
+    +define+XCHECK_NETLIST $$(for model in $(SIM_BUILD)/cells/*.v; do echo -v $$model; done) \
+    $(addprefix -v ,$(SIM_MODELS)) --top tarazed_llr_xcheck rtl/tarazed_llr_pkg.sv $(XCHECK_NETLIST) \
+    tests/xcheck/tarazed_llr_xcheck.sv
+
+xcheck-netlist:
+	mkdir -p $(SIM_BUILD)/cells
+	for vt in L R SL; do for model in $(XCHECK_KIT_MODELS); do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(SIM_BUILD)/cells/$${vt}_$$(basename $$model); done; done
+	@echo "xcheck-netlist: $(XCHECK_NETLIST)"
+	$(XCHECK_NETLIST_RUN) > $(SIM_BUILD)/xcheck_netlist.log 2>&1 || { tail -30 $(SIM_BUILD)/xcheck_netlist.log; exit 1; }
+	grep -E "^XCHECK" $(SIM_BUILD)/xcheck_netlist.log
+	grep -q "^XCHECK PASS" $(SIM_BUILD)/xcheck_netlist.log
+
+xcheck-netlist-selftest: xcheck-netlist
+	if $(XCHECK_NETLIST_RUN) +skip_reset > $(SIM_BUILD)/xcheck_netlist_selftest.log 2>&1; then \
+	    echo "xcheck-netlist-selftest: the check passed without resets"; exit 1; \
+	else grep -E "XCHECK FAIL" $(SIM_BUILD)/xcheck_netlist_selftest.log; echo "xcheck-netlist-selftest: failed as it should"; fi
