@@ -64,7 +64,8 @@ signoff-full:
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full
 
 # ECO 1 (release 1.1) from a clean checkout: release 1.0's layout, the ECO, the whole run of the command on
-# the ECO's configuration, and the own scripts on the ECO layout and the patched RTL
+# the ECO's configuration, and the own scripts on the ECO layout and the patched RTL (the reset check on
+# both)
 ECO1_SIM = SIM_DESIGN=$(PROJECT_DIR)/build/eco1/design.json SIM_BUILD=$(PROJECT_DIR)/build/sim-eco1
 
 signoff-eco1: eco1
@@ -73,6 +74,7 @@ signoff-eco1: eco1
 	$(MAKE) measure LAYOUT_VARIANT=eco1 || status=1; \
 	$(MAKE) scan-sim LAYOUT_VARIANT=eco1 || status=1; \
 	$(MAKE) xcheck $(ECO1_SIM) || status=1; \
+	$(MAKE) xcheck-netlist LAYOUT_VARIANT=eco1 $(ECO1_SIM) || status=1; \
 	exit $$status
 
 signoff-eco1-full:

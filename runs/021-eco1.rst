@@ -146,7 +146,9 @@ Release 1.0's figures (run 019) and the ECO's, side by side:
 The FF setup figure of functional mode lost 1.0 ps, on a path that sign-off does not bind. Clock skew,
 insertion delays and the SRAM clock offsets are those of release 1.0 (``make measure
 LAYOUT_VARIANT=eco1``), the scan shift passes through all 32 chains of the ECO netlist
-(``make scan-sim LAYOUT_VARIANT=eco1``), the four-state reset check passes on the patched RTL, and the
+(``make scan-sim LAYOUT_VARIANT=eco1``), the four-state reset check passes on the patched RTL and, with
+the scan outputs left out, on the ECO netlist (``make xcheck-netlist LAYOUT_VARIANT=eco1``; without
+resets it fails with 4,057 unknown control outputs), and the
 hand-off views of the ECO layout pass their checks (``make handoff LAYOUT_VARIANT=eco1``). Their
 Liberty models differ from release 1.0's most at ``s_axil_araddr`` and ``s_axil_arvalid`` (up to 28 ps
 at SS), which the new decode loads.

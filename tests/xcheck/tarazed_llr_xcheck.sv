@@ -61,7 +61,12 @@ module tarazed_llr_xcheck;
   int unsigned errors = 0;
   bit skip_reset = 1'b0;
 
+  // A layout netlist has no parameters, and its scan outputs carry the chains' unreset registers.
+`ifdef XCHECK_NETLIST
+  tarazed_llr dut (.*);
+`else
   tarazed_llr #(.BOUNDARIES(B)) dut (.*);
+`endif
 
   // run both clocks from one process, edges in one time step
   initial begin
@@ -95,7 +100,9 @@ module tarazed_llr_xcheck;
     expect_known("s_axil_bvalid", 1024'(s_axil_bvalid), 1);
     expect_known("s_axil_arready", 1024'(s_axil_arready), 1);
     expect_known("s_axil_rvalid", 1024'(s_axil_rvalid), 1);
+`ifndef XCHECK_NETLIST
     expect_known("scan_out", 1024'(scan_out), 32);
+`endif
     if (mac_rx_valid === 1'b1) begin
       expect_known("mac_rx_sop", 1024'(mac_rx_sop), B);
       expect_known("mac_rx_eop", 1024'(mac_rx_eop), B);
