@@ -20,12 +20,15 @@ into the same place at the chip.
    :header-rows: 1
 
    * - Release
+     - Commit
      - ``ID`` (0x000)
      - Event counters (0x020 to 0x044)
    * - 1.0
+     - f465558
      - 0x4C4C5201
      - wrap from 0xFFFFFFFF to 0
    * - 1.1
+     - 9acdc9b
      - 0x4C4C5202
      - stop at 0xFFFFFFFF
 
@@ -47,8 +50,8 @@ release come from the same
 target: ``make handoff`` builds release 1.0's into ``build/views``, and
 ``make handoff LAYOUT_VARIANT=eco1`` builds release 1.1's into
 ``build/views-eco1``. Use the views of the release that you place, because the
-Liberty models differ at the ``s_axil_araddr`` inputs, which the new ``ID``
-decode loads.
+Liberty models differ, most at the ``s_axil_araddr`` and ``s_axil_arvalid``
+inputs (up to 28 ps at SS), which the new ``ID`` decode loads.
 
 Instantiating the block
 -----------------------

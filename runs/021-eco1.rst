@@ -162,7 +162,11 @@ so a metal-only version was not possible. It would have needed spare gates in re
 counters and the read data register, at least the new cells' kinds and counts (95 OR4, 116 OR2, 23
 NOR2, 23 NAND2, 17 AND2, 12 AO21, 10 XNOR2, 7 NAND3, 3 MAJ, 3 AND3, 1 OR3, 1 NOR3, 1 INV, 32 buffers
 and 2 delay cells), or their equivalent in the usual NAND, NOR and inverter spares, and it would have
-gone without the 18 threshold swaps, whose effect on the counter paths was not measured separately.
+gone without the 18 threshold swaps. Timed in one session at SS with the flow's extraction, which reads
+release 1.0 at +24.3 ps, the ECO layout reads +31.2 ps, and +23.7 ps with the 18 swaps taken back
+(on ``g_counter[5].count[31]``, a register whose input the ECO left alone). A metal-only version
+would so have ended about 0.6 ps below release 1.0's setup unless its spares were placed or sized
+for the counters' paths. That session is a scratch analysis, not a sign-off run.
 
 What was not checked
 --------------------
