@@ -12,8 +12,8 @@ The whole runs of both configurations were first started side by side, and both 
 machine running out of memory (48 GB) before their timing checks. They were then run one at a time on
 the same build: the ECO configuration's release run, its whole run, and the base configuration's whole
 run. The clone stood outside the project's shared folder, so the first two compared no lock; a link
-made before the base run lets the base run compare it, and a second release run of the ECO
-configuration follows with the lock compared.
+made before the base run let the base run compare it, and a second release run of the ECO
+configuration compared it too.
 
 ========================================= ====================== ============ ========================
 Run                                       Lock                   Time         Verdict
@@ -21,7 +21,7 @@ Run                                       Lock                   Time         Ve
 ECO configuration, ``--release``          not compared           35 minutes   SIGNOFF PASS, release
 ECO configuration, whole run              not compared           35 minutes   SIGNOFF PASS, 29 checks
 base configuration, whole run             compared, pass         32 minutes   SIGNOFF PASS, 29 checks
-ECO configuration, ``--release`` again    compared               running      (this record is renewed)
+ECO configuration, ``--release`` again    compared, pass         32 minutes   SIGNOFF PASS, release
 ========================================= ====================== ============ ========================
 
 The base configuration's whole run on release 1.0's rebuilt layout::
@@ -40,7 +40,13 @@ Release run of the ECO configuration, ``signoff run signoff/tarazed_llr_eco1.tom
 Its report marks the run as a release (``"release": true``) with nothing left out, and its figures
 equal run 021's. The checks that are not applicable are the lock (no ``../shared/lock`` beside this
 clone), no antenna rules in the kit, no committed views to compare, no hardened partition and no
-listed fault.
+listed fault. The second release run, with the lock compared, gave the same verdict with one check
+more::
+
+    PASS  lock         1 of 1 items passed
+    SIGNOFF PASS tarazed_llr-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.1 is commit 9acdc9b with this layout.
 
 Own scripts
 -----------
