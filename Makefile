@@ -25,7 +25,8 @@ all: route
 # the checks that CI runs
 test: ci
 
-ci: check-lock check-bench check-eco1 eco1-cases eco1-cases-frozen xcheck xcheck-selftest ci-flow check-early
+ci: check-lock check-bench check-eco1 eco1-cases eco1-cases-frozen xcheck xcheck-selftest ci-flow shift-coverage-selftest \
+    check-early
 
 check-lock:
 	signoff lock

@@ -13,7 +13,19 @@ if {[info exists clock_tree_built] && $clock_tree_built} {
 }
 
 # Select the scan inputs of every flop and open every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is 1 throughout shift. At a scan flop it selects SI; at a clock gate it holds the gate's latch
+# at 1, so GCLK follows CLK on both edges whatever ENA does. The case value goes on the scan flops' SE
+# pins, and not on the scan_en port, so that the clock gates' SE pins stay free. The ASAP7 clock gates
+# give their rising CLK to GCLK arc no condition, beside a falling arc whose condition
+# "(ENA) + (!ENA * SE)" is true whenever SE is 1. A timer that disables an arc without a condition
+# wherever another arc between the same pins has a true condition under the case values (OpenSTA 3.1
+# does) then passes only the falling edge of shift_clk through a gate held at SE 1, and no register
+# behind a gate gets a shift check. With SE free, every CLK to GCLK arc stays enabled in any timer.
+# The gates' ENA and SE checks are then timed too: ENA on shift_clk, which binds only when SE is 0 and
+# stays as a check that errs safe, and SE against the scan_en budget below.
+set scan_selects [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
+set_case_analysis 1 $scan_selects
+# test_mode holds both reset synchronizers' outputs inactive.
 set_case_analysis 1 [get_ports test_mode]
 
 # on-chip variation
@@ -36,9 +48,10 @@ set_load 10 $east_outputs
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival shift_clk]
 
-# scan data, south
-set_input_delay {*}$outside -max 4000 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+# scan data and scan enable, south
+# The tester changes scan_en on shift_clk, between the last shift and the capture cycle.
+set_input_delay {*}$outside -max 4000 [get_ports {scan_in* scan_en}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_en}]
 set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 

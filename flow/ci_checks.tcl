@@ -99,6 +99,28 @@ if {$main_mode} {
     }
 }
 
+if {!$main_mode} {
+    # scan elements in shift mode
+    # Each scan flop needs a setup and a hold check on the rising edge of shift_clk at its scan input, and
+    # each lockup latch a hold check on that edge and a latch setup check at its data input.
+    source [file join [file dirname [info script]] .. scripts scan_checks.tcl]
+    set elements [llength [get_cells -hierarchical -filter "ref_name =~ SDFH* || ref_name =~ DLL*"]]
+    lassign [scan_element_checks shift_clk] setup_ends hold_ends missing
+    puts "shift mode: $setup_ends setup and $hold_ends hold endpoints timed, $elements scan elements"
+    set shown 0
+    dict for {pin reason} $missing {
+        if {[incr shown] > 5} break
+        puts "  $pin: $reason"
+    }
+    verdict [expr {$elements > 0 && [dict size $missing] == 0}] \
+        "[dict size $missing] of $elements scan elements without a rising-edge setup and hold check in shift mode"
+
+    # write the netlist for the standalone timer's check
+    if {[info exists ::env(PLACED_NETLIST)]} {
+        write_verilog $::env(PLACED_NETLIST)
+    }
+}
+
 if {$failures} {
     puts "ci_checks: FAIL, $failures checks"
     exit 1

@@ -14,12 +14,13 @@ HOLD_FIX_REPORT ?= $(MEASURE_REPORTS)/hold_fix_by_cause.txt
 ASAP7_LEF = $(FLOW_HOME)/platforms/asap7/lef
 export FLOW_HOME
 
-.PHONY: measure measure-clock-tree measure-hold-fix measure-slvt measure-utilization layout-picture
+.PHONY: measure measure-clock-tree measure-hold-fix measure-shift measure-slvt measure-utilization layout-picture \
+    shift-coverage-placed shift-coverage-selftest
 
 # Every measurement runs, and the target fails if any of them misses its target.
 measure:
 	@status=0; \
-	for target in measure-clock-tree measure-hold-fix measure-slvt measure-utilization; do \
+	for target in measure-clock-tree measure-hold-fix measure-shift measure-slvt measure-utilization; do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
 	exit $$status
@@ -61,6 +62,52 @@ measure-hold-fix:
 	    sta -no_splash -exit $(PROJECT_DIR)/scripts/hold_fix.tcl > $(HOLD_FIX_REPORT).log 2>&1; \
 	status=$$?; cat $(HOLD_FIX_REPORT).log; \
 	[ $$status -eq 0 ] && grep -q "^hold fix: pass" $(HOLD_FIX_REPORT).log
+
+# shift checks of every scan element, with the worst shift hold paths
+# Each corner of shift mode and functional mode at FF are timed in sessions of their own, side by side.
+SHIFT_SDC ?= $(PROJECT_DIR)/constraints/shift.sdc
+measure-shift:
+	@mkdir -p $(MEASURE_REPORTS); rm -f $(MEASURE_REPORTS)/shift_coverage_*.txt; pids=""; \
+	for scene in SS:shift TT:shift FF:shift FF:func; do \
+	    corner=$${scene%%:*}; mode=$${scene##*:}; \
+	    sdc=$$([ $$mode = shift ] && echo $(SHIFT_SDC) || echo $(PROJECT_DIR)/constraints/func.sdc); \
+	    MODE=$$mode CORNER=$$corner NETLIST=$(MEASURE_NETLIST) SPEF=$(MEASURE_SPEF) SDC=$$sdc \
+	        PATHS=$(MEASURE_REPORTS)/shift_paths_$$corner.txt \
+	        sta -no_splash -exit $(PROJECT_DIR)/scripts/shift_coverage.tcl \
+	        > $(MEASURE_REPORTS)/shift_coverage_$${corner}_$$mode.txt 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid; done; \
+	status=0; \
+	for report in $(MEASURE_REPORTS)/shift_coverage_*.txt; do \
+	    grep "^shift coverage" $$report | grep -v "untimed\|paths written"; \
+	    grep -q "^shift coverage: pass" $$report || { echo "shift coverage: FAIL in $$report"; status=1; }; \
+	done; \
+	exit $$status
+
+# shift checks in the standalone timer, on the globally placed netlist that ci-flow writes
+SHIFT_PLACED_NETLIST ?= $(FLOW_BUILD)/global_placed.v
+shift-coverage-placed:
+	@MODE=shift CORNER=SS NETLIST=$(SHIFT_PLACED_NETLIST) SPEF=none SDC=$(SHIFT_SDC) \
+	    sta -no_splash -exit $(PROJECT_DIR)/scripts/shift_coverage.tcl > $(FLOW_BUILD)/shift_coverage_placed.log 2>&1; \
+	grep "^shift coverage" $(FLOW_BUILD)/shift_coverage_placed.log | grep -v untimed; \
+	grep -q "^shift coverage: pass" $(FLOW_BUILD)/shift_coverage_placed.log
+
+# The check must fail on the fault of releases 1.0 and 1.1: scan_en held at 1 on its port, which
+# reaches the clock gates' SE pins.
+shift-coverage-selftest:
+	@sed 's/^set_case_analysis 1 \$$scan_selects$$/set_case_analysis 1 [get_ports scan_en]/' $(PROJECT_DIR)/constraints/shift.sdc \
+	    > $(FLOW_BUILD)/shift_port_case.sdc; \
+	grep -q "^set_case_analysis 1 \[get_ports scan_en\]$$" $(FLOW_BUILD)/shift_port_case.sdc \
+	    || { echo "shift coverage self-test: FAIL, the port case could not be written"; exit 1; }; \
+	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) shift-coverage-placed \
+	        SHIFT_SDC=$(FLOW_BUILD)/shift_port_case.sdc > $(FLOW_BUILD)/shift_coverage_selftest.log 2>&1; then \
+	    echo "shift coverage self-test: FAIL, the check passed with scan_en held on its port"; exit 1; \
+	fi; \
+	grep -q "^shift coverage: FAIL at SS, [0-9]* scan elements have no rising-edge shift check" $(FLOW_BUILD)/shift_coverage_placed.log \
+	    || { echo "shift coverage self-test: FAIL, the check stopped for another reason"; tail -3 $(FLOW_BUILD)/shift_coverage_placed.log; exit 1; }; \
+	grep "^shift coverage: FAIL" $(FLOW_BUILD)/shift_coverage_placed.log; \
+	echo "shift coverage self-test: pass, the check fails with scan_en held on its port"
 
 # SLVT share of the cells
 measure-slvt:
