@@ -106,7 +106,9 @@ route: eco
 ci-flow: $(RESULTS)/1_2_yosys.v
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
 	cd $(FLOW_BUILD) && RESULTS_DIR=$(RESULTS) CHECK_SDC=$(PROJECT_DIR)/constraints/func.sdc $(LAYPNR) $(PROJECT_DIR)/flow/ci_checks.tcl
-	cd $(FLOW_BUILD) && RESULTS_DIR=$(RESULTS) CHECK_SDC=$(PROJECT_DIR)/constraints/shift.sdc $(LAYPNR) $(PROJECT_DIR)/flow/ci_checks.tcl
+	cd $(FLOW_BUILD) && RESULTS_DIR=$(RESULTS) CHECK_SDC=$(PROJECT_DIR)/constraints/shift.sdc PLACED_NETLIST=$(FLOW_BUILD)/global_placed.v \
+	    $(LAYPNR) $(PROJECT_DIR)/flow/ci_checks.tcl
+	$(MAKE) --no-print-directory shift-coverage-placed
 	cd $(FLOW_BUILD) && PLACED_STAGE=3_3_place_gp PLACED_DEF=global_placed.def $(LAYPNR) $(PROJECT_DIR)/tools/write_placed.tcl
 	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --chains $(FLOW_BUILD)/global_placed.def
 	$(MAKE) -f $(PROJECT_DIR)/tools/flow.mk eqcheck EQ_ODB=$(RESULTS)/3_3_place_gp.odb
