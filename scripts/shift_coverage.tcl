@@ -42,8 +42,12 @@ if {$elements == 0} {
 }
 set clock_names [expr {$mode eq "shift" ? "shift_clk" : "core_clk cfg_clk"}]
 lassign [scan_element_checks $clock_names] setup_ends hold_ends missing
-set worst_setup [get_property [lindex [find_timing_paths -path_delay max] 0] slack]
-set worst_hold [get_property [lindex [find_timing_paths -path_delay min] 0] slack]
+# take the worst slack over the path groups
+proc worst_slack {side} {
+    return [tcl::mathfunc::min {*}[lmap end [find_timing_paths -path_delay $side] {get_property $end slack}]]
+}
+set worst_setup [worst_slack max]
+set worst_hold [worst_slack min]
 puts [format "shift coverage: %s %s, %d setup and %d hold endpoints timed, worst setup %.1f ps, worst hold %.1f ps" \
           $corner $mode $setup_ends $hold_ends $worst_setup $worst_hold]
 puts "shift coverage: $corner $mode, [dict size $missing] of $elements scan elements without their checks"
