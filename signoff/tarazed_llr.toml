@@ -50,6 +50,13 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# scan enable in shift mode, on shift_clk
+# scan_en is timed at the clock gates' SE pins in shift mode, with the scan pins' budget.
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
 # scan ports in functional mode, held by case analysis
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
