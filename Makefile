@@ -17,7 +17,7 @@ include mk/model.mk
 # checks of the sign-off command on the routed layout, all but the port audit
 LAYOUT_CHECKS = lock,design,bench,gatesim,coverage,mutants,size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,goals
 
-.PHONY: all test ci check-lock check-bench check-early signoff signoff-layout signoff-early signoff-full handoff \
+.PHONY: all test ci check-lock check-bench check-early check-layouts signoff signoff-layout signoff-early signoff-full handoff \
     check-eco1 signoff-eco1 signoff-eco1-full signoff-eco1-layout
 
 all: route
@@ -43,15 +43,23 @@ check-eco1: eco1-tree
 check-early: ci-flow
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/global_placed.def --out $(SIGNOFF_OUT)/early
 
-# Sign-off from a clean checkout: the layout to GDS, the whole run of the command, and the own
-# scripts. The whole run takes about 40 minutes, most of it in the port audit.
-signoff: route
+# Sign-off from a clean checkout: both released layouts to GDS, checked against their recorded DEF
+# checksums, then the whole run of the command and the own scripts on each, one configuration at a
+# time. A whole run takes about 40 minutes, most of it in the port audit, and two side by side run out
+# of memory.
+signoff: eco1
 	status=0; \
+	$(MAKE) check-layouts || status=1; \
 	$(MAKE) signoff-full || status=1; \
 	$(MAKE) measure || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) xcheck || status=1; \
+	$(MAKE) signoff-eco1 || status=1; \
 	exit $$status
+
+# the DEFs of release 1.0 (base) and of releases 1.1 and 1.2 (eco1) against their recorded checksums
+check-layouts:
+	cd $(PROJECT_DIR) && sha256sum -c runs/layouts.sha256
 
 # the layout checks alone, and the constraint checks on the final DEF, for quicker turns
 signoff-layout:
