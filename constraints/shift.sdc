@@ -20,9 +20,8 @@ if {[info exists clock_tree_built] && $clock_tree_built} {
 # "(ENA) + (!ENA * SE)" is true whenever SE is 1. A timer that disables an arc without a condition
 # wherever another arc between the same pins has a true condition under the case values (OpenSTA 3.1
 # does) then passes only the falling edge of shift_clk through a gate held at SE 1, and no register
-# behind a gate gets a shift check. With SE free, every CLK to GCLK arc stays enabled in any timer.
-# The gates' ENA and SE checks are then timed too: ENA on shift_clk, which binds only when SE is 0 and
-# stays as a check that errs safe, and SE against the scan_en budget below.
+# behind a gate gets a shift check. With SE free, every CLK to GCLK arc stays enabled in any timer,
+# and the gates' SE checks are timed against the scan_en budget below.
 set scan_selects [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
 set_case_analysis 1 $scan_selects
 # test_mode holds both reset synchronizers' outputs inactive.
