@@ -12,3 +12,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 020,final,47.5,0.0,8.2,2,0,9828,62413,release 1.0: signoff --release on the build of run 019 (clean checkout of f465558); SIGNOFF PASS with release true; figures equal to run 019's
 021,final,52.7,0.0,8.2,,0,9861,62759,ECO 1 on run 018's routed layout (eco/eco1.patch and make eco1): 344 gates and 2 delay cells added and 18 threshold swaps with no start cell moved; whole sign-off run of signoff/tarazed_llr_eco1.toml with --record on the development build; hold worst of both modes at SS TT FF (FF both modes); overflow not applicable to the incremental routing; drc is the router's count; cells exclude taps and fillers
 022,final,52.7,0.0,8.2,,0,9861,62759,release 1.1: make eco1 from a clean checkout of 9acdc9b with an empty build folder; the ECO DEF equals run 021's and release 1.0's DEF equals run 018's; whole runs of both configurations and the release run of the ECO configuration give SIGNOFF PASS; own scripts pass on both layouts
+023,final,52.7,0.0,8.2,,0,9861,62759,shift constraints corrected on release 1.1's layout (scan_en's case value on the scan flops' SE pins): the project's own timing now checks all 17042 scan elements in shift mode (37679 setup endpoints at FF against 2657); both released layouts rebuilt exactly from an empty build folder; sign-off timing subset on the development build with the figures of run 022
+024,final,52.7,0.0,8.2,,0,9861,62759,release 1.2: make signoff from a clean checkout of 3b86b43 with an empty build folder; both layouts equal their recorded DEF checksums; whole runs of both configurations SIGNOFF PASS with every scene equal to run 022's; own scripts pass on both layouts
