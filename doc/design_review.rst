@@ -9,7 +9,8 @@ from a second review of the plan with those fixes, rows C1 to C7 from a review
 of the plan as the Interface specification changed it, and rows D1 to D5 from a
 review of the plan with the ACK taken at R1 and the two-row start. The fixes
 are part of the Interface specification and the Design plan. Later changes of the architecture
-are reviewed the same way, and their rows are added to the table.
+are reviewed the same way, and their rows are added to the table. Row E1 is a
+fault of the released scan shift constraints, found after release 1.1.
 
 Every testbench run in the table passes on the RTL of commit f51639d, the
 models pass (``make model``), and the flow runs are those of ``runs/``. The
@@ -109,7 +110,8 @@ reset alone.
        location and then ordered by clock-tree leaf.
      - runs 003 to 018, hold-fix area by cause (7.13% in run 005; 5.94% in
        run 007; 6.14% in run 018, of which shift paths 0.48% by the worst-path
-       attribution of run 014)
+       attribution of run 014; 6.12% in run 024, shift paths 0.47%, classed
+       in shift mode)
    * - R10
      - East of the third pin channel all 1,024 read bits would cross the last
        SRAM on M6, the only horizontal layer over it, which leaves too few
@@ -309,6 +311,22 @@ reset alone.
      - The plan now describes the script's rule: an ACK waits for the end of
        the other end's frame in progress and goes out at once between frames.
      - ``scripts/replay_bound.py``
+   * - E1
+     - A scan flop behind a clock gate has no shift setup or hold check. The
+       shift constraints hold ``scan_en`` at 1 on its port, which reaches the
+       gates' ``SE`` pins, and in a timer that disables an unconditional Liberty
+       arc beside a true conditional one the gates pass only the falling edge
+       of ``shift_clk``. The project's own timing reports then checked 653 of
+       the 17,042 scan elements in shift mode, and a hold miss between distant
+       tree branches could have gone unseen there.
+     - serious
+     - The case value goes on the scan flops' ``SE`` pins, so the gates'
+       ``SE`` pins stay free, and ``scan_en`` has the scan pins' budget. The
+       flow's CI checks count every scan element's rising-edge shift checks in
+       both timers, and release 1.2 carries the corrected constraints.
+     - run 023 (every scan element checked at SS, TT and FF on both
+       layouts), run 024 (sign-off of both configurations),
+       ``shift-coverage-selftest``
 
 The review of the plan with the ACK at R1 and the two-row start (rows D1 to D5)
 also found sound, among others: an ACK taken at R1 rests on the same trusted

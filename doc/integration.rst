@@ -12,9 +12,9 @@ plan.
 Releases
 --------
 
-Two releases of the block exist. They share the outline, the pins, the ports,
-the clock trees, the scan chains and the timing budgets, so either one drops
-into the same place at the chip.
+Three releases of the block exist. They share the outline, the pins, the
+ports, the clock trees, the scan chains and the functional timing budgets, so
+any one drops into the same place at the chip.
 
 .. list-table::
    :header-rows: 1
@@ -31,6 +31,10 @@ into the same place at the chip.
      - 9acdc9b
      - 0x4C4C5202
      - stop at 0xFFFFFFFF
+   * - 1.2
+     - 3b86b43
+     - 0x4C4C5202
+     - stop at 0xFFFFFFFF
 
 Software tells the two apart by reading ``ID``. In release 1.1 an increment
 that would take a counter past 0xFFFFFFFF leaves it at 0xFFFFFFFF until a
@@ -45,13 +49,37 @@ Release 1.1 is a functional ECO on the routed layout of release 1.0. Its 344
 new gates and two delay cells sit in sites that fill cells held, every cell of
 release 1.0 keeps its place, and no register was added, so the clock trees and
 the scan chains are those of release 1.0. The ECO also gave 18 gates near the
-counters another threshold in the same footprint. The hand-off views of either
-release come from the same
-target: ``make handoff`` builds release 1.0's into ``build/views``, and
-``make handoff LAYOUT_VARIANT=eco1`` builds release 1.1's into
-``build/views-eco1``. Use the views of the release that you place, because the
-Liberty models differ, most at the ``s_axil_araddr`` and ``s_axil_arvalid``
-inputs (up to 28 ps at SS), which the new ``ID`` decode loads.
+counters another threshold in the same footprint. The hand-off views of every
+release come from the same target. At release 1.2's commit, ``make handoff``
+builds the views of release 1.0's layout into ``build/views``, with the
+corrected shift constraints, and ``make handoff LAYOUT_VARIANT=eco1`` builds
+release 1.2's into ``build/views-eco1``. Each earlier release's own views come
+from its own commit. Use the views of the layout that you place, because the
+Liberty models of the two layouts differ, most at the ``s_axil_araddr`` and
+``s_axil_arvalid`` inputs (up to 28 ps at SS), which the new ``ID`` decode
+loads.
+
+Release 1.2 is the layout of release 1.1, unchanged, with corrected scan
+shift constraints and the hand-off views built from them. The shift
+constraints of releases 1.0 and 1.1 held ``scan_en`` at 1 on its port. That
+value reaches the ``SE`` pins of the clock gates, and a timer that disables a
+Liberty arc without a condition whenever another arc between the same pins has
+a true condition (OpenSTA 3.1 does) then passes only the falling edge of
+``shift_clk`` through every gate. In such a timer 16,389 of the 17,042 scan
+elements had no shift check. The sign-off timing of releases 1.0 and 1.1 kept
+every clock-gate arc and timed all of them, so their layouts met shift timing
+as released. If you took ``tarazed_llr_shift.sdc`` of release 1.0 or 1.1,
+replace it with the file of release 1.2, or make the same two changes in your
+own copy:
+
+* Put the case value 1 on the ``SE`` pins of the scan flops (the SDFH cells)
+  in place of the ``scan_en`` port, so that the clock gates' ``SE`` pins stay
+  free.
+* Give ``scan_en`` the scan pins' budget on ``shift_clk`` (4,000 ps maximum,
+  0 ps minimum), since the clock gates' ``SE`` checks now start there.
+
+The functional constraints of release 1.2 equal those of release 1.1, and its
+Liberty models, netlist, SPEF, LEF and GDS are built from the same layout.
 
 Instantiating the block
 -----------------------
@@ -269,8 +297,12 @@ clock-tree leaf, so the order inside a chain changes with every layout, and a
 test program must take it from the hand-off netlist. A chain may cross from
 the ``core_clk`` flops to the ``cfg_clk`` flops through a lockup latch, so both
 clock pins must carry the same shift clock. ``scan_en`` selects the scan path
-of every flop and opens every clock gate. ``test_mode`` holds both reset
-synchronizers inactive and must be tied low in functional mode. ``scan_out``
+of every flop and opens every clock gate. The shift constraints hold the scan
+flops' ``SE`` pins at 1 and leave the clock gates' ``SE`` pins free, so that
+every timer passes both edges of ``shift_clk`` through the gates, and
+``scan_en`` itself is timed against ``shift_clk`` at the clock gates.
+``test_mode`` holds both reset synchronizers inactive and must be tied low in
+functional mode. ``scan_out``
 is 0 in the RTL and is driven by the chains only in the netlist.
 
 Port budgets
@@ -309,7 +341,7 @@ your side for hold.
      - ``core_clk``
      - 470
      - 0
-   * - ``scan_in``, ``scan_out`` and every functional port
+   * - ``scan_in``, ``scan_out``, ``scan_en`` and every functional port
      - scan shift
      - ``shift_clk``
      - 4,000
@@ -471,13 +503,15 @@ rate with frames of n rows (249 - n for two rows or more).
 Hold-fix cells by cause
 -----------------------
 
-Hold repair adds 9,236 cells (603.0 um2) to the block, 6.14% of its 9,828.0 um2
-of standard cells, against the specification's limit of 8%. Each cell is
-counted under the cause of its worst hold path, the path through it with the
-smallest hold slack over SS, TT and FF in both modes. ``make measure`` writes
-the table (``build/flow/reports/hold_fix_by_cause.txt``) and every cell's class,
-corner, mode, slack and path ends (``hold_fix_cells.txt`` beside it) from the
-routed layout with extracted parasitics. The figures are of run 018.
+Hold repair adds 9,238 cells (603.1 um2) to the block of release 1.2, 6.12% of
+its 9,861.1 um2 of standard cells, against the specification's limit of 8%.
+Each cell is counted under the cause of its worst hold path, the path through
+it with the smallest hold slack over SS, TT and FF in the mode that captures
+the path's end: a scan input or a lockup latch in shift mode, and a functional
+input in functional mode. ``make measure`` writes the table
+(``build/flow/reports/hold_fix_by_cause.txt``) and every cell's class, corner,
+mode, slack and path ends (``hold_fix_cells.txt`` beside it) from the routed
+layout with extracted parasitics. The figures are of run 024.
 
 .. list-table::
    :header-rows: 1
@@ -489,15 +523,15 @@ routed layout with extracted parasitics. The figures are of run 018.
    * - port inputs
      - 6,233
      - 427.1
-     - 4.35
+     - 4.33
    * - other paths
-     - 2,033
-     - 118.6
-     - 1.21
+     - 2,035
+     - 118.7
+     - 1.20
    * - shift paths between tree branches
      - 794
      - 46.8
-     - 0.48
+     - 0.47
    * - SRAM inputs
      - 139
      - 8.1
@@ -511,25 +545,24 @@ routed layout with extracted parasitics. The figures are of run 018.
      - 0.1
      - 0.00
    * - total
-     - 9,236
-     - 603.0
-     - 6.14
+     - 9,238
+     - 603.1
+     - 6.12
 
-The fast corner binds every timed cell, 9,200 in functional mode and 34 in
-shift mode. Shift paths are counted by their scan-input end. The project's
-script finds them in functional mode because, with the scan enable asserted,
-the clock-gate models pass only the falling edge of ``shift_clk``. The other
-paths include 1,177 cells (68.6 um2) on paths to output ports, 950 of them on
-``mac_rx_data``. The cells with no timed path are buffers on the reset inputs,
-whose hold is not checked.
+The fast corner binds every timed cell, 8,353 cells (550.2 um2) in functional
+mode and 883 (52.8 um2) in shift mode. The shift-mode cells are the 794 on
+shift paths between tree branches, 84 on port inputs and 5 on other paths. The
+other paths include 1,177 cells (68.6 um2) on paths to output ports, 950 of
+them on ``mac_rx_data``. The cells with no timed path are buffers on the reset
+inputs, whose hold is not checked.
 
 The port budgets give every input and output a minimum delay of 0 ps from the
 mean clock arrival at the registers, so hold repair assumes that data can
 change at the clock edge. That assumption costs the port-input row, 6,233 cells
-and 427.1 um2 (4.35% of the standard-cell area and 71% of the hold-fix area),
+and 427.1 um2 (4.33% of the standard-cell area and 71% of the hold-fix area),
 and most of the 68.6 um2 on paths to outputs. Nearly all port-input cells are on
 ``mac_tx_data`` (3,471) and ``fec_rx_data`` (2,585). Many have slack to spare at
-the fast corner (4,194 of them 30 ps or more), because repair worked on
+the fast corner (4,369 of them 30 ps or more), because repair worked on
 placement estimates with a 5 ps margin and 10 ps more uncertainty at the port
 registers. If your chip can guarantee a larger minimum delay at the MAC and PCS
 ports, most of these cells can go, but only when the block is laid out again
