@@ -38,8 +38,8 @@ synth: $(NETLIST)
 
 # The flow's own make goes by dates and is told that the netlist is old, so the stages after synthesis
 # start again here whenever the content of the netlist, the constraints or the layout settings changes.
-# The ECO script is left out, since only the ECO reads it.
-FLOW_INPUTS = $(NETLIST) $(filter-out $(ECO_SCRIPT),$(wildcard $(PROJECT_DIR)/constraints/*.sdc $(PROJECT_DIR)/flow/*))
+# The ECO script is left out, since only the ECO reads it, and so is the hold repair trial's folder.
+FLOW_INPUTS = $(NETLIST) $(filter-out $(ECO_SCRIPT) $(PROJECT_DIR)/flow/hold_trial,$(wildcard $(PROJECT_DIR)/constraints/*.sdc $(PROJECT_DIR)/flow/*))
 
 $(RESULTS)/1_2_yosys.v: $(NETLIST) FORCE
 	mkdir -p $(RESULTS)
