@@ -3,6 +3,7 @@
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 CONFIG := signoff/tarazed_llr.toml
 ECO1_CONFIG := signoff/tarazed_llr_eco1.toml
+RECOVER_CONFIG := signoff/tarazed_llr_recover.toml
 SIGNOFF_OUT := build/signoff
 FINAL_DEF = $(RESULTS)/6_final.def
 
@@ -11,14 +12,19 @@ include tools/sim.mk
 include tools/scan.mk
 include tools/views.mk
 include tools/eco.mk
+include tools/recover.mk
+include tools/hold_trial.mk
+include tools/power.mk
 include mk/measure.mk
 include mk/model.mk
+include mk/power.mk
 
 # checks of the sign-off command on the routed layout, all but the port audit
 LAYOUT_CHECKS = lock,design,bench,gatesim,coverage,mutants,size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,goals
 
 .PHONY: all test ci check-lock check-bench check-early check-layouts signoff signoff-layout signoff-early signoff-full handoff \
-    check-eco1 signoff-eco1 signoff-eco1-full signoff-eco1-layout
+    check-eco1 signoff-eco1 signoff-eco1-full signoff-eco1-layout signoff-recover signoff-recover-full \
+    signoff-recover-layout signoff-recover-release recover-removed-check
 
 all: route
 
@@ -43,21 +49,23 @@ check-eco1: eco1-tree
 check-early: ci-flow
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/global_placed.def --out $(SIGNOFF_OUT)/early
 
-# Sign-off from a clean checkout: both released layouts to GDS, checked against their recorded DEF
+# Sign-off from a clean checkout: the three released layouts to GDS, checked against their recorded DEF
 # checksums, then the whole run of the command and the own scripts on each, one configuration at a
-# time. A whole run takes about 40 minutes, most of it in the port audit, and two side by side run out
+# time, the newest release first. A whole run takes about 40 minutes, most of it in the port audit, and two side by side run out
 # of memory.
-signoff: eco1
+signoff: recover
 	status=0; \
 	$(MAKE) check-layouts || status=1; \
+	$(MAKE) signoff-recover || status=1; \
+	$(MAKE) signoff-eco1 || status=1; \
 	$(MAKE) signoff-full || status=1; \
 	$(MAKE) measure || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) xcheck || status=1; \
-	$(MAKE) signoff-eco1 || status=1; \
 	exit $$status
 
-# the DEFs of release 1.0 (base) and of releases 1.1 and 1.2 (eco1) against their recorded checksums
+# the DEFs of release 1.0 (base), of releases 1.1 and 1.2 (eco1) and of release 1.3 (recover) against their
+# recorded checksums
 check-layouts:
 	cd $(PROJECT_DIR) && sha256sum -c runs/layouts.sha256
 
@@ -92,8 +100,38 @@ signoff-eco1-full:
 signoff-eco1-layout:
 	signoff run $(ECO1_CONFIG) --only $(LAYOUT_CHECKS),frozen --out $(SIGNOFF_OUT)/eco1_layout
 
+# Release 1.3 from a clean checkout: release 1.2's layout, the recovery, the whole run of the command on
+# the recovery's configuration, and the own scripts on the recovered layout
+signoff-recover: recover recover-removed-check
+	status=0; \
+	$(MAKE) signoff-recover-full || status=1; \
+	$(MAKE) measure LAYOUT_VARIANT=recover || status=1; \
+	$(MAKE) scan-sim LAYOUT_VARIANT=recover || status=1; \
+	$(MAKE) xcheck-netlist LAYOUT_VARIANT=recover $(ECO1_SIM) || status=1; \
+	$(MAKE) eco1-cases || status=1; \
+	$(MAKE) power LAYOUT_VARIANT=recover || status=1; \
+	$(MAKE) handoff LAYOUT_VARIANT=recover || status=1; \
+	exit $$status
+
+signoff-recover-full:
+	signoff run $(RECOVER_CONFIG) --out $(SIGNOFF_OUT)/recover_full
+
+signoff-recover-layout:
+	signoff run $(RECOVER_CONFIG) --only $(LAYOUT_CHECKS),frozen --out $(SIGNOFF_OUT)/recover_layout
+
+signoff-recover-release:
+	signoff run $(RECOVER_CONFIG) --release --out $(SIGNOFF_OUT)/recover_release
+
+# the frozen check's list of removed cells, written again from the recovery and compared with the
+# committed one
+recover-removed-check: recover
+	mkdir -p $(SIGNOFF_OUT)
+	python3 scripts/removed_cells.py $(RECOVER_RESULTS)/recover_changes.tsv $(SIGNOFF_OUT)/recover.removed.toml
+	diff -q $(SIGNOFF_OUT)/recover.removed.toml signoff/tarazed_llr_recover.removed.toml
+
 # hand-off views from the final database, each checked in a session of its own
-# LAYOUT_VARIANT=eco1 builds the views of release 1.1 into build/views-eco1.
+# LAYOUT_VARIANT=eco1 builds the views of releases 1.1 and 1.2 into build/views-eco1, and
+# LAYOUT_VARIANT=recover those of release 1.3 into build/views-recover.
 LAYOUT_VARIANT ?= base
-handoff: $(if $(filter eco1,$(LAYOUT_VARIANT)),eco1,route)
+handoff: $(if $(filter eco1,$(LAYOUT_VARIANT)),eco1,$(if $(filter recover,$(LAYOUT_VARIANT)),recover,route))
 	$(MAKE) views
