@@ -10,7 +10,8 @@ of the plan as the Interface specification changed it, and rows D1 to D5 from a
 review of the plan with the ACK taken at R1 and the two-row start. The fixes
 are part of the Interface specification and the Design plan. Later changes of the architecture
 are reviewed the same way, and their rows are added to the table. Row E1 is a
-fault of the released scan shift constraints, found after release 1.1.
+fault of the released scan shift constraints, found after release 1.1, and row
+E2 the over-fix of the released hold repair, found after release 1.2.
 
 Every testbench run in the table passes on the RTL of commit f51639d, the
 models pass (``make model``), and the flow runs are those of ``runs/``. The
@@ -327,6 +328,23 @@ reset alone.
      - run 023 (every scan element checked at SS, TT and FF on both
        layouts), run 024 (sign-off of both configurations),
        ``shift-coverage-selftest``
+   * - E2
+     - Release 1.2 carries 9,238 hold-fix cells, 6.12% of the standard-cell
+       area, and 4,369 of the 6,233 on port inputs keep 30 ps or more of hold
+       slack at FF. Hold repair ran in the clock-tree hook on placement
+       estimates with a 5 ps margin and 10 ps more uncertainty at the port
+       registers, and the router's repair at global routes padded endpoints
+       that met the margin. Most of the cells sit on the 1,024-bit buses and
+       switch at full rate.
+     - minor
+     - Release 1.3 takes the over-fix back on the routed layout by a
+       scripted stage: hold-fix cells go where every path keeps an 11 ps
+       floor without them, and cells that setup does not need become smaller
+       or slower. The hold-fix share falls to 4.48%. For a new layout, a flow
+       variant repairs hold on global routes with margins from a table of
+       estimated against extracted slack.
+     - run 025 (the stage, its sign-off configuration), run 026 (the table
+       and a trial layout in the variant), run 027 (release 1.3)
 
 The review of the plan with the ACK at R1 and the two-row start (rows D1 to D5)
 also found sound, among others: an ACK taken at R1 rests on the same trusted

@@ -12,7 +12,7 @@ plan.
 Releases
 --------
 
-Three releases of the block exist. They share the outline, the pins, the
+Four releases of the block exist. They share the outline, the pins, the
 ports, the clock trees, the scan chains and the functional timing budgets, so
 any one drops into the same place at the chip.
 
@@ -33,6 +33,10 @@ any one drops into the same place at the chip.
      - stop at 0xFFFFFFFF
    * - 1.2
      - 3b86b43
+     - 0x4C4C5202
+     - stop at 0xFFFFFFFF
+   * - 1.3
+     - e8c94b4
      - 0x4C4C5202
      - stop at 0xFFFFFFFF
 
@@ -77,6 +81,20 @@ own copy:
   free.
 * Give ``scan_en`` the scan pins' budget on ``shift_clk`` (4,000 ps maximum,
   0 ps minimum), since the clock gates' ``SE`` checks now start there.
+
+Release 1.3 is release 1.2 with area and power recovered on the routed
+layout. Its function, registers, ``ID``, outline, pins, clock trees, scan
+chains, budgets and constraints are release 1.2's. It has 2,742 fewer delay
+cells, 3,537 smaller cells and 1,128 cells on the regular threshold, with
+292.9 um2 less standard-cell area and 0.48 mW less at TT on the
+workload. Every cell that stays keeps its place. You change nothing in the
+integration but the views: take release 1.3's GDS, LEF, Liberty, netlist and
+SPEF from ``make handoff LAYOUT_VARIANT=recover``. The Liberty models move by a
+few ps at some pins, since the cells behind them changed. Release 1.3's setup
+at TT in functional mode is 1.4 ps under release 1.2's on the ``pcs_tx_ready``
+input, with 195.7 ps still in hand, because the register nearest the mean
+clock arrival, from which the input budgets count, is another one 1.7 ps later;
+every other scene keeps release 1.2's.
 
 The functional constraints of release 1.2 equal those of release 1.1, and its
 Liberty models, netlist, SPEF, LEF and GDS are built from the same layout.
@@ -567,6 +585,50 @@ placement estimates with a 5 ps margin and 10 ps more uncertainty at the port
 registers. If your chip can guarantee a larger minimum delay at the MAC and PCS
 ports, most of these cells can go, but only when the block is laid out again
 with that delay in its constraints.
+
+Release 1.3 takes back what the repair over-fixed. Its hold-fix cells, from
+``make measure LAYOUT_VARIANT=recover`` (run 027):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Cells
+     - Area (um2)
+     - Share of standard-cell area (%)
+   * - port inputs
+     - 4,900
+     - 333.9
+     - 3.49
+   * - other paths
+     - 1,069
+     - 62.3
+     - 0.65
+   * - shift paths between tree branches
+     - 513
+     - 30.1
+     - 0.31
+   * - SRAM inputs
+     - 13
+     - 0.8
+     - 0.01
+   * - ``cfg_clk`` meeting ``core_clk``
+     - 24
+     - 1.7
+     - 0.02
+   * - no timed hold path
+     - 2
+     - 0.1
+     - 0.00
+   * - total
+     - 6,521
+     - 428.9
+     - 4.48
+
+The port buffers that the placer puts on every input and output are built
+from delay cells, so the report counts them too; in release 1.2 they were
+2,079 of the port-input row (run 026), and the recovery keeps every one. The
+cells on paths to outputs fell from 1,177 to 685.
 
 The MAC
 -------

@@ -154,3 +154,80 @@ tarazed_llr-eco1,setup_slack_ns,0.052653
 tarazed_llr-eco1,synth_cells,48534
 tarazed_llr-eco1,timed_endpoints,75055
 tarazed_llr-eco1,wire_length_um,816774
+tarazed_llr-recover,bench_rx_latency_cycles,5
+tarazed_llr-recover,bench_rx_throughput_pct,100
+tarazed_llr-recover,bench_twoway_ack_frames,7
+tarazed_llr-recover,bench_twoway_long_ack_frames,15
+tarazed_llr-recover,bench_twoway_long_loop_link_in_mean_cycles,124
+tarazed_llr-recover,bench_twoway_long_loop_link_out_mean_cycles,122
+tarazed_llr-recover,bench_twoway_long_loop_peer_rx_mean_cycles,0
+tarazed_llr-recover,bench_twoway_long_loop_peer_wait_max_cycles,36
+tarazed_llr-recover,bench_twoway_long_loop_peer_wait_mean_cycles,9
+tarazed_llr-recover,bench_twoway_long_loop_peer_wait_min_cycles,0
+tarazed_llr-recover,bench_twoway_long_loop_turnaround_max_cycles,282
+tarazed_llr-recover,bench_twoway_long_loop_turnaround_mean_cycles,255
+tarazed_llr-recover,bench_twoway_long_loop_turnaround_min_cycles,246
+tarazed_llr-recover,bench_twoway_long_mac_accept_pct,71
+tarazed_llr-recover,bench_twoway_long_peer_delivered_pct,67
+tarazed_llr-recover,bench_twoway_long_tx_throughput_pct,81
+tarazed_llr-recover,bench_twoway_loop_link_in_mean_cycles,124
+tarazed_llr-recover,bench_twoway_loop_link_out_mean_cycles,122
+tarazed_llr-recover,bench_twoway_loop_peer_rx_mean_cycles,0
+tarazed_llr-recover,bench_twoway_loop_peer_wait_max_cycles,1
+tarazed_llr-recover,bench_twoway_loop_peer_wait_mean_cycles,0
+tarazed_llr-recover,bench_twoway_loop_peer_wait_min_cycles,0
+tarazed_llr-recover,bench_twoway_loop_turnaround_max_cycles,247
+tarazed_llr-recover,bench_twoway_loop_turnaround_mean_cycles,246
+tarazed_llr-recover,bench_twoway_loop_turnaround_min_cycles,246
+tarazed_llr-recover,bench_twoway_mac_accept_pct,99
+tarazed_llr-recover,bench_twoway_mix_ack_frames,26
+tarazed_llr-recover,bench_twoway_mix_loop_link_in_mean_cycles,124
+tarazed_llr-recover,bench_twoway_mix_loop_link_out_mean_cycles,122
+tarazed_llr-recover,bench_twoway_mix_loop_peer_rx_mean_cycles,0
+tarazed_llr-recover,bench_twoway_mix_loop_peer_wait_max_cycles,50
+tarazed_llr-recover,bench_twoway_mix_loop_peer_wait_mean_cycles,8
+tarazed_llr-recover,bench_twoway_mix_loop_peer_wait_min_cycles,0
+tarazed_llr-recover,bench_twoway_mix_loop_turnaround_max_cycles,296
+tarazed_llr-recover,bench_twoway_mix_loop_turnaround_mean_cycles,254
+tarazed_llr-recover,bench_twoway_mix_loop_turnaround_min_cycles,246
+tarazed_llr-recover,bench_twoway_mix_mac_accept_pct,63
+tarazed_llr-recover,bench_twoway_mix_peer_delivered_pct,71
+tarazed_llr-recover,bench_twoway_mix_tx_throughput_pct,74
+tarazed_llr-recover,bench_twoway_peer_delivered_pct,99
+tarazed_llr-recover,bench_twoway_tx_throughput_pct,99
+tarazed_llr-recover,bench_tx_latency_cycles,4
+tarazed_llr-recover,bench_tx_long_loop_link_in_mean_cycles,124
+tarazed_llr-recover,bench_tx_long_loop_link_out_mean_cycles,122
+tarazed_llr-recover,bench_tx_long_loop_peer_rx_mean_cycles,0
+tarazed_llr-recover,bench_tx_long_loop_peer_wait_max_cycles,0
+tarazed_llr-recover,bench_tx_long_loop_peer_wait_mean_cycles,0
+tarazed_llr-recover,bench_tx_long_loop_peer_wait_min_cycles,0
+tarazed_llr-recover,bench_tx_long_loop_turnaround_max_cycles,246
+tarazed_llr-recover,bench_tx_long_loop_turnaround_mean_cycles,246
+tarazed_llr-recover,bench_tx_long_loop_turnaround_min_cycles,246
+tarazed_llr-recover,bench_tx_loop_link_in_mean_cycles,124
+tarazed_llr-recover,bench_tx_loop_link_out_mean_cycles,122
+tarazed_llr-recover,bench_tx_loop_peer_rx_mean_cycles,0
+tarazed_llr-recover,bench_tx_loop_peer_wait_max_cycles,0
+tarazed_llr-recover,bench_tx_loop_peer_wait_mean_cycles,0
+tarazed_llr-recover,bench_tx_loop_peer_wait_min_cycles,0
+tarazed_llr-recover,bench_tx_loop_turnaround_max_cycles,246
+tarazed_llr-recover,bench_tx_loop_turnaround_mean_cycles,246
+tarazed_llr-recover,bench_tx_loop_turnaround_min_cycles,246
+tarazed_llr-recover,bench_tx_mac_accept_long_pct,71
+tarazed_llr-recover,bench_tx_mac_accept_pct,99
+tarazed_llr-recover,bench_tx_throughput_long_pct,76
+tarazed_llr-recover,bench_tx_throughput_pct,100
+tarazed_llr-recover,cell_area_um2,9568.1
+tarazed_llr-recover,core_area_um2,43851.1
+tarazed_llr-recover,die_area_um2,45690.3
+tarazed_llr-recover,excepted_endpoints,38
+tarazed_llr-recover,exceptions,10
+tarazed_llr-recover,hold_slack_ns,0.008866
+tarazed_llr-recover,max_delays_ns,6.44
+tarazed_llr-recover,period_ns,0.941176
+tarazed_llr-recover,power_mw,101.748
+tarazed_llr-recover,setup_slack_ns,0.059056
+tarazed_llr-recover,synth_cells,48534
+tarazed_llr-recover,timed_endpoints,75202
+tarazed_llr-recover,wire_length_um,815709

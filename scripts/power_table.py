@@ -180,7 +180,7 @@ def main():
             after_power, after_leakage = 0.0, 0.0
         else:
             part = ("hold-fix cells made smaller" if name in hold_fix else "other cells made smaller") \
-                if kind == "resized" else "cells moved to the regular threshold"
+                if kind == "resized" else "cells moved to another threshold"
             saved_area = area(start) - area(end)
             after_power, after_leakage = (after[name][4], after[name][3]) if name in after else (None, None)
         entry = parts[part]
@@ -195,7 +195,7 @@ def main():
             entry[5] += before_leakage - after_leakage
     rows = []
     for part in ("hold-fix cells taken out", "hold-fix cells made smaller", "other cells made smaller",
-                 "cells moved to the regular threshold"):
+                 "cells moved to another threshold"):
         if part not in parts:
             continue
         count, saved_area, power, leakage, saved_power, saved_leakage = parts[part]
