@@ -18,14 +18,35 @@ Clean checkout
 ``make recover-removed-check`` wrote the frozen check's list of removed cells again from the
 recovery and found it equal to the committed one (2,742 cells).
 
-OWN
+The project's own scripts then passed on the recovered layout of the clean checkout:
+
+* ``make measure LAYOUT_VARIANT=recover``: the clock tree at SS, TT and FF, the hold-fix report
+  (``hold fix: pass, 4.48% of standard-cell area``), every scan element's shift checks at SS, TT and
+  FF (``shift coverage: pass`` in each session) and the SLVT share (1.8% of 60,042 cells).
+* ``make scan-sim LAYOUT_VARIANT=recover``: ``SCAN PASS 32 chains, 17038 flops, 1066 shift cycles``.
+* ``make xcheck-netlist LAYOUT_VARIANT=recover`` with release 1.2's RTL: ``XCHECK PASS``.
+* ``make eco1-cases``: ``BENCH PASS`` with 81 deposits.
+* ``make power LAYOUT_VARIANT=recover``: 79.68 mW in the idle window and 120.07 mW in the busiest
+  window of the workload, every pin annotated.
+* ``make handoff LAYOUT_VARIANT=recover``: ``VIEWS PASS``.
 
 Sign-off
 --------
 
-SIGNOFF
+The whole run of ``signoff/tarazed_llr_recover.toml`` with ``--record`` on the development build
+(31 minutes) ended::
+
+    SIGNOFF OPEN tarazed_llr-recover (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+The open goal is setup at TT in functional mode, 195.7 ps against release 1.2's 197.1 ps (run 025),
+listed in ``signoff/pending``. Every other check passed, the equivalence and RTL checks against
+release 1.2's RTL among them, and the frozen check against release 1.2's DEF with the removed cells
+excepted. The recorded figures of the configuration went into ``runs/signoff.csv``; those of
+releases 1.0 and 1.2 are unchanged.
 
 Not run
 -------
 
-NOTRUN
+The release run of the recovery configuration and ``make signoff`` of all three configurations from
+a clean checkout of the commit that holds the recorded figures ran after this record was first
+written; their verdicts are added below as they end.
