@@ -47,6 +47,14 @@ releases 1.0 and 1.2 are unchanged.
 Not run
 -------
 
-The release run of the recovery configuration and ``make signoff`` of all three configurations from
-a clean checkout of the commit that holds the recorded figures ran after this record was first
-written; their verdicts are added below as they end.
+The release run of the recovery configuration (``signoff run signoff/tarazed_llr_recover.toml
+--release``, 32 minutes, development build) ended::
+
+    SIGNOFF FAIL tarazed_llr-recover (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
+
+A release takes no pending row, so the TT setup goal fails there; the record check, which the
+recording run could not judge, passed against ``runs/signoff.csv``. Release 1.3 is therefore not
+signed off as a release by the command.
+
+``make signoff`` of all three configurations from a clean checkout of commit f9ce34a, which holds the
+recorded figures, started after the release run; its verdicts are added below as they end.
