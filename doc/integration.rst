@@ -89,8 +89,8 @@ cells, 3,537 smaller cells and 1,128 cells on the regular threshold, with
 292.9 um2 less standard-cell area and 0.48 mW less at TT on the
 workload. Every cell that stays keeps its place. You change nothing in the
 integration but the views: take release 1.3's GDS, LEF, Liberty, netlist and
-SPEF from ``make handoff LAYOUT_VARIANT=recover``. The Liberty models move by a
-few ps at some pins, since the cells behind them changed. Release 1.3's setup
+SPEF from ``make handoff LAYOUT_VARIANT=recover``. Its Liberty models come from its
+own layout, where the cells behind some pins changed. Release 1.3's setup
 at TT in functional mode is 1.4 ps under release 1.2's on the ``pcs_tx_ready``
 input, with 195.7 ps still in hand, because the register nearest the mean
 clock arrival, from which the input budgets count, is another one 1.7 ps later;
