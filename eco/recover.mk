@@ -9,9 +9,9 @@ export RECOVER_HOLD_FLOOR = 11
 export RECOVER_REMOVAL_GUARD = 1.5
 
 # Every changed path keeps each scene's present worst setup slack and 20 ps more. The flow's extraction
-# reads release 1.2's worst path at SS 6.9 ps under sign-off, and other paths up to 10 ps over it: on a
-# first recovered layout with 3 ps here, sign-off read 43.8 ps at SS on a path that the flow read over
-# 46 ps, against release 1.2's worst of 52.7 ps.
+# reads release 1.2's worst path at SS 6.9 ps under sign-off, and other paths over it: on a first
+# recovered layout with 3 ps here, sign-off read 43.8 ps at SS on a path that the flow read over 46 ps,
+# against release 1.2's worst of 52.7 ps.
 export RECOVER_SETUP_GUARD = 20
 
 # A removed cell's driver takes over its load and wire. The driver's paths need 30 ps of setup slack above

@@ -186,9 +186,9 @@ Not checked, and weak points
 * Setup at TT functional misses release 1.2's by 1.4 ps (above).
 * The hold-fix share of 4.48% is only just under the issue's 4.5%. The report counts the port buffers
   built from delay cells (run 026), which the stage keeps.
-* The stage judges every change on the flow's extraction. Sign-off read paths up to about 10 ps apart
-  from it, so the guards are large, and a change of the flow or of its rules needs the sign-off
-  command's slack check again.
+* The stage judges every change on the flow's extraction. Sign-off read release 1.2's worst path
+  6.9 ps over it and another path at least 2.3 ps under it, so the guards are large, and a change of
+  the flow or of its rules needs the sign-off command's slack check again.
 * One own power run of the load window failed with nothing but the Liberty warnings in its log while
   the machine was short of disk; the run again passed. The make target failed, as it should.
 * The stage does not try cells that only a larger cell or a buffer could speed up, so the TT path
