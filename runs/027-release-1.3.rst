@@ -56,5 +56,22 @@ A release takes no pending row, so the TT setup goal fails there; the record che
 recording run could not judge, passed against ``runs/signoff.csv``. Release 1.3 is therefore not
 signed off as a release by the command.
 
-``make signoff`` of all three configurations from a clean checkout of commit f9ce34a, which holds the
-recorded figures, started after the release run; its verdicts are added below as they end.
+``make signoff`` then ran in a second clean checkout, of commit f9ce34a, which holds the recorded
+figures. ``make recover`` rebuilt the three layouts (13 minutes) and ``make check-layouts`` found them
+equal to their checksums again. The whole runs, one configuration at a time, the newest first, with
+the own scripts after each (124 minutes in all), ended::
+
+    SIGNOFF OPEN tarazed_llr-recover (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS tarazed_llr-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS tarazed_llr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check passed on all three, so releases 1.0 and 1.2 read as recorded. The own scripts
+passed on all three layouts, and ``make signoff`` returned 0, since an open verdict exits 0. A later
+commit (e237e1d) changes a comment of ``eco/recover.mk``, which ``make recover`` reads; the layout
+rebuilt from it has the same DEF checksum.
+
+Not run
+-------
+
+* Release 1.3 is not signed off as a release: its release run fails on the TT setup goal.
+* The sign-off command's own proof of the three surviving mutants (run 023) was not run again.
