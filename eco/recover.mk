@@ -30,3 +30,14 @@ export RECOVER_ELECTRICAL_SHARE = 0.75
 # at sign-off on a recovered layout, where the flow's extraction read them 0.1 ps under and 1.1 ps over.
 # Cells on every scene's paths within 3 ps of its start slack go one threshold lower.
 export RECOVER_WIN_BACK = 3
+
+# Round 5 splits a net on each path of a scene that stays within RECOVER_WIN_BACK of its start after round
+# 4, which has no lower threshold left for cells at SLVT. Loads over 20 um from the driver go to a buffer beside
+# it: on release 1.3's worst TT path, an AND3 that fed nine clock-gate enables over 70 um read 35 ps in the
+# gate and 34 ps on the wire; with its west and east loads on two such buffers, the flow's extraction read
+# that path 17 ps better, and with one buffer for the west loads 6 ps.
+export RECOVER_SPLIT_REACH = 20
+export RECOVER_SPLIT_CELL = BUFx6f_ASAP7_75t_SL
+
+# Round 6 makes the delay cells before the endpoints in this file one step longer (see the file).
+export RECOVER_HOLD_PAD_FILE = $(PROJECT_DIR)/eco/recover_hold_pad.txt

@@ -596,6 +596,198 @@ foreach scene $scenes {
 }
 puts "recover: round 4, [dict size $quickened] cells moved one threshold lower on paths that routing slowed"
 
+# round 5: split long nets on the worst paths
+# Sign-off times the input ports from the register nearest the mean clock arrival, and on a recovered
+# layout that was another register, 1.7 ps later than release 1.2's, so the input paths lost that much at
+# TT (run 025). Where a scene's worst paths stay under its start slack and RECOVER_WIN_BACK after round 4,
+# the net on each path with the load farthest from its driver is split: its loads over RECOVER_SPLIT_REACH
+# from the driver go to new buffers beside the driver, one for the loads to the west and one for those to
+# the east. The driver then sees two buffer pins in place of the long wire, and each far load a strong
+# driver with half the tree. The start cells stay in their places. The stage stops if a scene's worst setup
+# slack ends under both its start and its round 4 figure, or a path through a new buffer under the hold floor.
+set setup_round4 [scene_slacks max]
+set split_reach [expr {$::env(RECOVER_SPLIT_REACH) * [$block getDbUnitsPerMicron]}]
+set split_nets {}
+foreach scene $scenes {
+    set limit [expr {[dict get $setup_start $scene] + $::env(RECOVER_WIN_BACK)}]
+    if {[dict get $setup_round4 $scene] >= $limit} continue
+    with_output_to_variable report {report_checks -path_delay max -scenes $scene -slack_max [expr {$limit - 0.0005}] \
+                                        -group_path_count 20 -endpoint_path_count 1 -format full -no_line_splits}
+    # the paths of the report, each as the list of its output pins
+    set paths {}
+    set path {}
+    foreach line [split $report "\n"] {
+        if {[string match "Startpoint:*" $line] && [llength $path]} {
+            lappend paths $path
+            set path {}
+        }
+        if {![regexp {\s[v^]\s+(\S+)\s+\(} $line -> pin_name]} continue
+        # The report prints names without the escapes that the database keeps.
+        set iterm [$block findITerm $pin_name]
+        if {$iterm eq "NULL"} {
+            set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin_name]]
+        }
+        if {$iterm ne "NULL" && [$iterm isOutputSignal]} {
+            lappend path $iterm
+        }
+    }
+    if {[llength $path]} {
+        lappend paths $path
+    }
+    foreach path $paths {
+        set farthest 0
+        set chosen ""
+        foreach iterm $path {
+            set inst [$iterm getInst]
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [dict exists $kept [$inst getName]] || [$net getSigType] ne "SIGNAL"} continue
+            lassign [$iterm getAvgXY] ok dx dy
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                lassign [$load getAvgXY] ok lx ly
+                set distance [expr {abs($lx - $dx) + abs($ly - $dy)}]
+                if {$distance > $farthest} {
+                    set farthest $distance
+                    set chosen $iterm
+                }
+            }
+        }
+        if {$chosen ne "" && $farthest > $split_reach} {
+            dict set split_nets [[$chosen getNet] getName] $chosen
+        }
+    }
+}
+set split_buffers {}
+if {[dict size $split_nets]} {
+    source $::env(FASTROUTE_TCL)
+    global_route -start_incremental
+    set dbu [$block getDbUnitsPerMicron]
+    dict for {net_name driver} $split_nets {
+        set net [$block findNet $net_name]
+        lassign [$driver getAvgXY] ok dx dy
+        set sides {}
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            lassign [$load getAvgXY] ok lx ly
+            if {abs($lx - $dx) + abs($ly - $dy) <= $split_reach} continue
+            dict lappend sides [expr {$lx < $dx ? "west" : "east"}] \
+                [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+        }
+        lassign [[$driver getInst] getLocation] ix iy
+        dict for {side loads} $sides {
+            set buffer [insert_buffer -buffer_cell $::env(RECOVER_SPLIT_CELL) -load_pins $loads \
+                            -location [list [expr {double($ix) / $dbu}] [expr {double($iy) / $dbu}]] \
+                            -buffer_name recover_split -net_name recover_split_net]
+            set inst [$block findInst [get_full_name $buffer]]
+            lappend split_buffers $inst
+            puts "recover: round 5, [$inst getName] drives [llength $loads] loads of $net_name to the $side"
+        }
+    }
+    # legalize the new buffers alone
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || $inst in $split_buffers} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+        -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+            error "recover: round 5 moved $name from [lindex [dict get $before $name] 1] to [$inst getLocation]"
+        }
+    }
+    foreach inst $split_buffers {
+        note_nets $inst
+    }
+    route_changes 5
+    set setup_round5 [scene_slacks max]
+    foreach scene $scenes {
+        set setup [dict get $setup_round5 $scene]
+        puts [format "recover: round 5, %-9s setup %7.1f ps, hold %6.1f ps" [scene_label $scene] $setup \
+                  [dict get [scene_slacks min] $scene]]
+        if {$setup < min([dict get $setup_round4 $scene], [dict get $setup_start $scene])} {
+            error "recover: round 5 took [scene_label $scene] setup from [dict get $setup_round4 $scene] to $setup ps,\
+                   under its start of [dict get $setup_start $scene] ps"
+        }
+    }
+    foreach inst $split_buffers {
+        if {![hold_holds [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]]} {
+            error "recover: round 5, a path through [$inst getName] is under the hold floor"
+        }
+    }
+}
+puts "recover: round 5, [dict size $split_nets] nets split by [llength $split_buffers] buffers"
+
+# round 6: longer delay cells where sign-off reads hold nearest release 1.2's worst
+# Sign-off times the input ports from the register nearest the mean clock arrival, and between two layouts
+# of this stage that register moved and the port inputs' hold by 0.8 ps; the flow's extraction read the
+# worst of these paths 1.5 to 4.5 ps over sign-off, so no floor of the stage's own picks them out. The
+# endpoints in RECOVER_HOLD_PAD_FILE, which sign-off read under release 1.2's worst (run 028), get the delay
+# cell that drives them one step longer, in its place where the site beside it is free. Their paths keep
+# the setup floors, and the stage stops if a cell is no delay cell or does not fit.
+set pad_file [open $::env(RECOVER_HOLD_PAD_FILE)]
+set pad_pins {}
+foreach line [split [read $pad_file] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $line]]
+    if {[llength $pin] != 1} {
+        error "recover: round 6, no pin $line"
+    }
+    lappend pad_pins $pin
+}
+close $pad_file
+set lengthened {}
+if {[llength $pad_pins]} {
+    # The check judges overlaps alone: padding is the placer's preference, and round 5 set it.
+    set_placement_padding -global -left 0 -right 0
+    source $::env(FASTROUTE_TCL)
+    global_route -start_incremental
+    foreach pin $pad_pins {
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        set cell [get_cells -of_objects $driver]
+        set name [get_full_name $cell]
+        set master_name [get_property $cell ref_name]
+        if {![regexp {^HB([1-3])xp67_ASAP7_75t_(R|L|SL)$} $master_name -> size vt]} {
+            error "recover: round 6, [get_full_name $pin] is driven by $master_name, no delay cell"
+        }
+        set longer HB[expr {$size + 1}]xp67_ASAP7_75t_$vt
+        set before_setup [setup_near [cell_and_drivers $cell]]
+        set hold_before [get_property $pin slack_min]
+        replace_cell $cell [lindex [get_lib_cells */$longer] 0]
+        if {[catch {check_placement} message]} {
+            error "recover: round 6, $longer does not fit in the place of $name: $message"
+        }
+        if {![setup_holds [cell_and_drivers $cell] $before_setup]} {
+            error "recover: round 6, $longer at $name takes a path under its setup floor"
+        }
+        dict set lengthened [string map {\\ {}} $name] [list $master_name $longer]
+        note_nets [$block findInst [string map {\\ {}} $name]]
+        puts [format "recover: round 6, %s from %s to %s before %s, hold %.1f ps before the new routes" \
+                  $name $master_name $longer [get_full_name $pin] $hold_before]
+    }
+    route_changes 6
+    # The refill puts the start fill back only where no new cell stands. A longer cell takes a site beside
+    # it, so it leaves the list of start cells and counts as new there.
+    set start_cells [open $::env(RESULTS_DIR)/start_cells.txt w]
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]] && ![dict exists $lengthened [$inst getName]]} {
+            puts $start_cells [$inst getName]
+        }
+    }
+    close $start_cells
+    foreach pin $pad_pins {
+        puts [format "recover: round 6, %s hold %.1f ps" [get_full_name $pin] [get_property $pin slack_min]]
+    }
+}
+puts "recover: round 6, [dict size $lengthened] delay cells made one step longer"
+
 # compare the scenes
 set setup_end [scene_slacks max]
 set hold_end [scene_slacks min]
@@ -622,6 +814,12 @@ dict for {name pair} $swapped {
 dict for {name pair} $quickened {
     puts $changes [join [list threshold $name {*}$pair] "\t"]
 }
+foreach inst $split_buffers {
+    puts $changes [join [list added [$inst getName] "" [[$inst getMaster] getName]] "\t"]
+}
+dict for {name pair} $lengthened {
+    puts $changes [join [list resized $name {*}$pair] "\t"]
+}
 close $changes
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -630,7 +828,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts [format "recover: %d cells taken out, %d made smaller, %d moved to the regular threshold and %d one lower,\
-              standard-cell area %.1f um2" [llength $removed_cells] [dict size $resized] [dict size $swapped] \
-              [dict size $quickened] $cell_area]
+              %d buffers added, standard-cell area %.1f um2" [llength $removed_cells] [dict size $resized] \
+              [dict size $swapped] [dict size $quickened] [llength $split_buffers] $cell_area]
 write_db $output_db
 puts "recover: wrote $output_db"

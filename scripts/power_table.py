@@ -72,7 +72,7 @@ def read_changes(path):
     with open(path) as handle:
         for line in handle:
             words = line.rstrip("\n").split("\t")
-            if len(words) != 4 or words[0] not in ("removed", "resized", "threshold"):
+            if len(words) != 4 or words[0] not in ("removed", "resized", "threshold", "added"):
                 fail(f"{path}: unparsed line: {line.rstrip()}")
             changes.append(words)
     return changes
@@ -170,6 +170,17 @@ def main():
     # what the recovery changes
     parts = defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0, 0.0])
     for kind, name, start, end in read_changes(args.changes):
+        if kind == "added":
+            # a buffer that the recovery adds: its area and, with the recovered run, its power count against
+            entry = parts["buffers added on split nets"]
+            entry[0] += 1
+            entry[1] -= area(end)
+            if not args.after or name not in after:
+                entry[4] = None
+            elif entry[4] is not None:
+                entry[4] -= after[name][4]
+                entry[5] -= after[name][3]
+            continue
         if name not in instances:
             fail(f"changed cell {name} is not in the power table")
         before_power = instances[name][4]
@@ -179,8 +190,12 @@ def main():
             saved_area = area(start)
             after_power, after_leakage = 0.0, 0.0
         else:
-            part = ("hold-fix cells made smaller" if name in hold_fix else "other cells made smaller") \
-                if kind == "resized" else "cells moved to another threshold"
+            if kind != "resized":
+                part = "cells moved to another threshold"
+            elif area(end) > area(start):
+                part = "hold-fix cells made longer"
+            else:
+                part = "hold-fix cells made smaller" if name in hold_fix else "other cells made smaller"
             saved_area = area(start) - area(end)
             after_power, after_leakage = (after[name][4], after[name][3]) if name in after else (None, None)
         entry = parts[part]
@@ -195,7 +210,7 @@ def main():
             entry[5] += before_leakage - after_leakage
     rows = []
     for part in ("hold-fix cells taken out", "hold-fix cells made smaller", "other cells made smaller",
-                 "cells moved to another threshold"):
+                 "cells moved to another threshold", "hold-fix cells made longer", "buffers added on split nets"):
         if part not in parts:
             continue
         count, saved_area, power, leakage, saved_power, saved_leakage = parts[part]

@@ -100,8 +100,9 @@ names = ["s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wda
 reason = "no register has a writable bit above bit 15, and a counter clears on any write with a strobe set"
 
 # recovery targets
-# Every cell that stays keeps its place, and the only new cells are the post-route ECO's few delay cells
-# where routing left an endpoint under the recovery's hold floor.
+# Every cell that stays keeps its place, and the only new cells are round 5's two buffers on a long net
+# of the worst TT path and the post-route ECO's few delay cells where routing left an endpoint under the
+# recovery's hold floor.
 [[goal]]
 figure = "cells_moved"
 max = 0
