@@ -15,7 +15,7 @@ RECOVER_ECO = ECO_SETUP_MARGIN=$(ECO1_SETUP_MARGIN) ECO_HOLD_MARGIN=$(RECOVER_HO
     ECO_SETUP_REPAIR_ARGS="-sequence vt_swap -match_cell_footprint -skip_last_gasp" \
     ECO_HOLD_REPAIR_ARGS="-hold_missed_only -match_cell_footprint"
 
-RECOVER_INPUTS = $(ECO_RESULTS)/6_final.odb $(PROJECT_DIR)/eco/recover.tcl $(PROJECT_DIR)/eco/recover.mk \
+RECOVER_INPUTS = $(ECO_RESULTS)/6_final.odb $(PROJECT_DIR)/eco/recover.tcl $(PROJECT_DIR)/eco/recover.mk $(RECOVER_HOLD_PAD_FILE) \
     $(PROJECT_DIR)/eco/refill.tcl $(ECO_SCRIPT) $(PROJECT_DIR)/flow/config.mk \
     $(wildcard $(PROJECT_DIR)/constraints/*.sdc) /opt/signoff/sdc.tcl
 
