@@ -218,16 +218,16 @@ tarazed_llr-recover,bench_tx_mac_accept_long_pct,71
 tarazed_llr-recover,bench_tx_mac_accept_pct,99
 tarazed_llr-recover,bench_tx_throughput_long_pct,76
 tarazed_llr-recover,bench_tx_throughput_pct,100
-tarazed_llr-recover,cell_area_um2,9568.1
+tarazed_llr-recover,cell_area_um2,9568.53
 tarazed_llr-recover,core_area_um2,43851.1
 tarazed_llr-recover,die_area_um2,45690.3
 tarazed_llr-recover,excepted_endpoints,38
 tarazed_llr-recover,exceptions,10
-tarazed_llr-recover,hold_slack_ns,0.008866
+tarazed_llr-recover,hold_slack_ns,0.009055
 tarazed_llr-recover,max_delays_ns,6.44
 tarazed_llr-recover,period_ns,0.941176
 tarazed_llr-recover,power_mw,101.748
 tarazed_llr-recover,setup_slack_ns,0.059056
 tarazed_llr-recover,synth_cells,48534
 tarazed_llr-recover,timed_endpoints,75202
-tarazed_llr-recover,wire_length_um,815709
+tarazed_llr-recover,wire_length_um,815723
