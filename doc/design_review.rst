@@ -344,7 +344,8 @@ reset alone.
        variant repairs hold on global routes with margins from a table of
        estimated against extracted slack.
      - run 025 (the stage, its sign-off configuration), run 026 (the table
-       and a trial layout in the variant), run 027 (release 1.3)
+       and a trial layout in the variant), run 027 (the first layout of
+       release 1.3, withdrawn), run 028 (release 1.3)
 
 The review of the plan with the ACK at R1 and the two-row start (rows D1 to D5)
 also found sound, among others: an ACK taken at R1 rests on the same trusted

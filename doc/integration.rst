@@ -36,7 +36,7 @@ any one drops into the same place at the chip.
      - 0x4C4C5202
      - stop at 0xFFFFFFFF
    * - 1.3
-     - e8c94b4
+     - 42d36c1
      - 0x4C4C5202
      - stop at 0xFFFFFFFF
 
@@ -85,16 +85,17 @@ own copy:
 Release 1.3 is release 1.2 with area and power recovered on the routed
 layout. Its function, registers, ``ID``, outline, pins, clock trees, scan
 chains, budgets and constraints are release 1.2's. It has 2,742 fewer delay
-cells, 3,537 smaller cells and 1,128 cells on the regular threshold, with
-292.9 um2 less standard-cell area and 0.48 mW less at TT on the
+cells, 3,537 smaller cells and 1,128 cells on the regular threshold, two new
+buffers on the enables of the merge's output clock gates and 29 new cells in
+all, with 292.5 um2 less standard-cell area and 0.48 mW less at TT on the
 workload. Every cell that stays keeps its place. You change nothing in the
 integration but the views: take release 1.3's GDS, LEF, Liberty, netlist and
 SPEF from ``make handoff LAYOUT_VARIANT=recover``. Its Liberty models come from its
-own layout, where the cells behind some pins changed. Release 1.3's setup
-at TT in functional mode is 1.4 ps under release 1.2's on the ``pcs_tx_ready``
-input, with 195.7 ps still in hand, because the register nearest the mean
-clock arrival, from which the input budgets count, is another one 1.7 ps later;
-every other scene keeps release 1.2's.
+own layout, where the cells behind some pins changed. Its setup slack is at or
+over release 1.2's in every scene, and its hold slack is 9.1 ps at worst. An
+earlier layout of release 1.3, at commit e8c94b4, read setup at TT 1.4 ps
+under release 1.2's on ``pcs_tx_ready`` and is withdrawn; if you took its views,
+take those of commit 42d36c1.
 
 The functional constraints of release 1.2 equal those of release 1.1, and its
 Liberty models, netlist, SPEF, LEF and GDS are built from the same layout.
@@ -587,7 +588,7 @@ ports, most of these cells can go, but only when the block is laid out again
 with that delay in its constraints.
 
 Release 1.3 takes back what the repair over-fixed. Its hold-fix cells, from
-``make measure LAYOUT_VARIANT=recover`` (run 027):
+``make measure LAYOUT_VARIANT=recover`` (run 028):
 
 .. list-table::
    :header-rows: 1
@@ -597,8 +598,8 @@ Release 1.3 takes back what the repair over-fixed. Its hold-fix cells, from
      - Area (um2)
      - Share of standard-cell area (%)
    * - port inputs
-     - 4,900
-     - 333.9
+     - 4,902
+     - 334.1
      - 3.49
    * - other paths
      - 1,069
@@ -621,8 +622,8 @@ Release 1.3 takes back what the repair over-fixed. Its hold-fix cells, from
      - 0.1
      - 0.00
    * - total
-     - 6,521
-     - 428.9
+     - 6,523
+     - 429.1
      - 4.48
 
 The port buffers that the placer puts on every input and output are built

@@ -8,6 +8,9 @@ release 1.2's routed database (``eco/recover.tcl``, settings in ``eco/recover.mk
 in the flow variant ``recover``, with its own sign-off configuration,
 ``signoff/tarazed_llr_recover.toml``. Function, outline, pins, clock trees and budgets stay.
 
+The stage of this run has four rounds, and its layout missed release 1.2's setup at TT by 1.4 ps. Run
+028 adds rounds 5 and 6, which close that miss; its layout is release 1.3.
+
 Where the power and area go
 ---------------------------
 

@@ -1,9 +1,11 @@
 027: release 1.3
 ================
 
-Release 1.3 is commit e8c94b4: release 1.2's routed layout after the recovery of run 025. It was
-built from a clean checkout of that commit with an empty build folder, and its configuration was run
-whole, with the record, on the development build, whose three layouts have the same DEF checksums.
+This run is of the first layout of release 1.3, commit e8c94b4, which run 028 withdraws: its setup at
+TT missed release 1.2's. Release 1.3 was then commit e8c94b4: release 1.2's routed layout after the
+recovery of run 025. It was built from a clean checkout of that commit with an empty build folder,
+and its configuration was run whole, with the record, on the development build, whose three layouts
+have the same DEF checksums.
 
 Clean checkout
 --------------
