@@ -2,7 +2,7 @@
 
 lassign $argv out_dir sdc_file
 set rtl_files [lrange $argv 2 end]
-set top tarazed_llr
+set top [expr {[info exists ::env(TOP)] ? $::env(TOP) : "tarazed_llr"}]
 set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 file mkdir $out_dir
@@ -51,11 +51,17 @@ puts "synth: keeping [llength $units] units: $units"
 set_keep_hierarchy $units
 
 # read the design
-# BOUNDARIES in the environment overrides the top's default, for the size study.
+# BOUNDARIES in the environment overrides the top's default, for the size study. RTL_DEFINES holds the
+# defines of a derivative, separated by spaces.
 set parameters {}
 if {[info exists ::env(BOUNDARIES)]} {
     lappend parameters -parameter BOUNDARIES=$::env(BOUNDARIES)
 }
+set defines [expr {[info exists ::env(RTL_DEFINES)] ? $::env(RTL_DEFINES) : ""}]
+foreach define $defines {
+    lappend parameters -define $define
+}
+puts "synth: top $top, defines: [expr {[llength $defines] ? $defines : "none"}]"
 read_rtl -top $top {*}$parameters $rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
