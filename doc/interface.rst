@@ -12,6 +12,10 @@ resource, it gives the outcome or says that the order is free.
 The parameter ``BOUNDARIES`` (written B below) sets how many frames the RX can
 describe in one beat. It is 2 in the delivered block and may be 1 to 3.
 
+The same source also builds ``tarazed_llr_512``, a derivative with 512 replay
+rows in place of 256. Everything in this document applies to both blocks,
+except what section `512-row derivative`_ changes.
+
 Clocks and resets
 -----------------
 
@@ -386,8 +390,8 @@ Numbers and window
 
 Data frames carry 12-bit sequence numbers, consecutive from the number agreed
 at the link restart and compared modulo 4,096. A data frame is *outstanding*
-from its admission until an ACK covers it. At most ``RETRY_WINDOW`` (1 to 256)
-frames are outstanding. The sender ignores an ACK or NAK whose number is not
+from its admission until an ACK covers it. At most ``RETRY_WINDOW`` (1 to 256,
+and 1 to 512 in the 512-row derivative) frames are outstanding. The sender ignores an ACK or NAK whose number is not
 that of an outstanding frame.
 
 Receiver rules
@@ -516,6 +520,7 @@ aborted and resent, and the rate falls below a beat per cycle. Because a frame s
 needs one cycle less (256 - n), and at exactly 257 - n cycles a start waits one
 cycle in every 257. A peer and link that take 246 cycles make a 253-cycle loop,
 at which frames of up to three rows run at full rate. The workload run measures the rate for longer frames.
+The 512-row derivative has its own bound (see `Rows and rate of the derivative`_).
 
 Link restart
 ~~~~~~~~~~~~
@@ -556,7 +561,9 @@ and that engine ignores all ACKs and NAKs until the answer.
 Control registers
 -----------------
 
-AXI4-Lite, 32-bit data, 12-bit byte address on ``cfg_clk``. Addresses are
+AXI4-Lite, 32-bit data, 12-bit byte address on ``cfg_clk``. The 512-row
+derivative has its own ``ID``, ``RETRY_WINDOW`` and ``STATUS`` fields and
+saturating counters (see `Registers of the derivative`_). Addresses are
 word-aligned (bits 1:0 are ignored). ``s_axil_awprot`` and ``s_axil_arprot``
 are ignored. ``s_axil_wstrb`` applies per byte to RW registers; a write to a
 counter with any strobe bit set clears it. An address not in the table reads 0
@@ -722,3 +729,100 @@ ready. The MAC loses a cycle to each spill beat and to each ACK, NAK and
 RESTART frame, so with frames of 120 + 128k bytes, which each need a spill
 beat, the MAC is taken in (k + 1) of every (k + 2) cycles. With B = 2 the RX
 delivers every frame of any mix from 64 bytes, back to back, with no loss.
+
+512-row derivative
+------------------
+
+``tarazed_llr_512`` holds 512 rows of 1,024 bits in its replay buffer (64 KiB,
+482 ns of traffic at one beat per cycle), so that frames of every length up
+to 9,216 bytes run at full rate on ACK loops of up to 439 cycles. Its ports,
+clocks, resets, modes, link format, retry protocol and latencies are those of
+``tarazed_llr``, and the instance names of its units are the same. Its event
+counters saturate, as in release 1.3 of ``tarazed_llr``. This section lists
+everything that differs.
+
+The replay buffer is built from two banks, but each cycle still makes at most
+one access to it (a T1 write or a resend read, the write first), so the order
+rules of `Shared memory ports`_ hold unchanged. The frame table keeps one
+entry for each of 512 sequence numbers (bits 8:0 of the number).
+
+Registers of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These three registers differ from the table in `Control registers`_. Every
+other register, and every rule for transactions, strobes and clears, is the
+same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4C4C5301
+     - block identity and version
+   * - 0x004
+     - ``RETRY_WINDOW``
+     - RW, bits 9:0
+     - 512
+     - most data frames outstanding. 0 acts as 1, above 512 as 512.
+   * - 0x010
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0 live, bit 1 synchronized, bits 17:8 rows in use (0 to 512),
+       bits 29:20 frames outstanding
+
+Bits 15:8 of ``ID`` tell the blocks apart: 0x52 is ``tarazed_llr`` with 256
+rows and 0x53 is ``tarazed_llr_512``. Bits 7:0 give the version within the
+block, and bits 31:16 read 0x4C4C in both. Software that sizes its use of
+``RETRY_WINDOW`` or reads ``STATUS`` must check bits 15:8 first, because the
+two blocks place the ``STATUS`` fields differently.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ID``
+     - Block
+     - Event counters
+   * - 0x4C4C5201
+     - ``tarazed_llr`` release 1.0
+     - wrap
+   * - 0x4C4C5202
+     - ``tarazed_llr`` releases 1.1 to 1.3
+     - saturate
+   * - 0x4C4C5301
+     - ``tarazed_llr_512``
+     - saturate
+
+The counters are 32 bits wide, run on ``core_clk`` and are cleared by
+``core_rst_n``. An increment that would take a counter past 0xFFFFFFFF leaves
+it at 0xFFFFFFFF, whatever the size of the increment, and the counter holds
+that value until a write or ``core_rst_n`` clears it. A write clears a
+saturated counter like any other, and an event at the clearing edge still
+counts after it.
+
+Rows and rate of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame is admitted only while at least two of the 512 rows are free, as in
+``tarazed_llr``. Frames of one row therefore hold at most 511 rows, so at most
+511 of them are outstanding and a ``RETRY_WINDOW`` of 512 acts as 511 for
+them. Frames of two rows or more run out of rows before any window above 256
+is reached.
+
+With the PCS always ready, frames of n rows run at full rate on an ACK loop of
+L cycles (as defined in `Rows and aborts`_) when L + n <= 512. For the longest
+frame, 73 rows at 9,216 bytes, that is a loop of at most 439 cycles (413 ns).
+At 440 cycles one start in seven waits a cycle (99.8%), and beyond that rows
+run out and frames are cut and resent as in `Rows and aborts`_. The block's own
+share of the loop is 7 cycles, as before, so a peer and link that take 246
+cycles make a 253-cycle loop, at which frames of every length run at full
+rate. In traffic both ways the peer's wait for the end of its own frame adds
+up to 72 cycles, and 9,216-byte frames both ways then need a loop of at most
+367 cycles without that wait.
