@@ -1,7 +1,8 @@
 # tarazed-llr build and checks
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
-CONFIG := signoff/tarazed_llr.toml
+# BLOCK=tarazed_llr_512 points the build and the checks at the derivative.
+include mk/block.mk
 ECO1_CONFIG := signoff/tarazed_llr_eco1.toml
 RECOVER_CONFIG := signoff/tarazed_llr_recover.toml
 SIGNOFF_OUT := build/signoff
@@ -39,7 +40,7 @@ check-lock:
 
 # lock, design and testbench, with coverage (from RTL freeze on) and mutants
 check-bench:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench$(BLOCK_SUFFIX)
 
 # the ECO's configuration on its patched copy: lock, design and testbench, so that the patch keeps applying
 check-eco1: eco1-tree
@@ -47,7 +48,7 @@ check-eco1: eco1-tree
 
 # constraints and taps on the globally placed design
 check-early: ci-flow
-	signoff run $(CONFIG) --early $(FLOW_BUILD)/global_placed.def --out $(SIGNOFF_OUT)/early
+	signoff run $(CONFIG) --early $(FLOW_BUILD)/global_placed.def --out $(SIGNOFF_OUT)/early$(BLOCK_SUFFIX)
 
 # Sign-off from a clean checkout: the three released layouts to GDS, checked against their recorded DEF
 # checksums, then the whole run of the command and the own scripts on each, one configuration at a
@@ -71,14 +72,14 @@ check-layouts:
 
 # the layout checks alone, and the constraint checks on the final DEF, for quicker turns
 signoff-layout:
-	signoff run $(CONFIG) --only $(LAYOUT_CHECKS) --out $(SIGNOFF_OUT)/layout
+	signoff run $(CONFIG) --only $(LAYOUT_CHECKS) --out $(SIGNOFF_OUT)/layout$(BLOCK_SUFFIX)
 
 signoff-early:
-	signoff run $(CONFIG) --early $(FINAL_DEF) --out $(SIGNOFF_OUT)/early_final
+	signoff run $(CONFIG) --early $(FINAL_DEF) --out $(SIGNOFF_OUT)/early_final$(BLOCK_SUFFIX)
 
 # the whole run
 signoff-full:
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full$(BLOCK_SUFFIX)
 
 # ECO 1 (release 1.1) from a clean checkout: release 1.0's layout, the ECO, the whole run of the command on
 # the ECO's configuration, and the own scripts on the ECO layout and the patched RTL (the reset check on

@@ -5,7 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
 # LAYOUT_VARIANT=eco1 measures the layout of ECO 1 (release 1.1), with its reports in a folder of their own.
 LAYOUT_VARIANT ?= base
-MEASURE_RESULTS = $(FLOW_BUILD)/results/asap7/tarazed_llr/$(LAYOUT_VARIANT)
+MEASURE_RESULTS = $(FLOW_BUILD)/results/asap7/$(TOP)/$(LAYOUT_VARIANT)
 MEASURE_REPORTS ?= $(FLOW_BUILD)/reports$(if $(filter-out base,$(LAYOUT_VARIANT)),/$(LAYOUT_VARIANT))
 MEASURE_NETLIST ?= $(MEASURE_RESULTS)/6_final.v
 MEASURE_SPEF ?= $(MEASURE_RESULTS)/6_final.spef
@@ -30,7 +30,7 @@ measure-clock-tree:
 	@mkdir -p $(MEASURE_REPORTS); status=0; \
 	for corner in SS TT FF; do \
 	    CORNER=$$corner NETLIST=$(MEASURE_NETLIST) SPEF=$(MEASURE_SPEF) SDC=$(PROJECT_DIR)/constraints/func.sdc \
-	        sta -no_splash -exit $(PROJECT_DIR)/scripts/clock_tree.tcl 2>&1 | grep -v "^Warning" \
+	        SRAM_COUNT=$(SRAM_COUNT) sta -no_splash -exit $(PROJECT_DIR)/scripts/clock_tree.tcl 2>&1 | grep -v "^Warning" \
 	        | tee $(MEASURE_REPORTS)/clock_tree_$$corner.txt | grep "^clock tree\|^pass\|^FAIL"; \
 	    grep -q "^clock tree: pass" $(MEASURE_REPORTS)/clock_tree_$$corner.txt || status=1; \
 	done; \
@@ -120,6 +120,7 @@ measure-utilization:
 	    $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7_LEF)/fakeram_256x128.lef \
 	    $(ASAP7_LEF)/fakeram7_256x32.lef
 
-# layout picture for the documents
+# layout picture, for the documents of the released block and into the build folder for the derivative
+LAYOUT_PICTURE ?= $(if $(BLOCK_SUFFIX),$(FLOW_BUILD)/layout.png,$(PROJECT_DIR)/doc/layout.png)
 layout-picture:
-	python3 $(PROJECT_DIR)/scripts/layout_picture.py $(MEASURE_RESULTS)/6_final.def $(PROJECT_DIR)/doc/layout.png
+	python3 $(PROJECT_DIR)/scripts/layout_picture.py $(MEASURE_RESULTS)/6_final.def $(LAYOUT_PICTURE)

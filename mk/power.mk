@@ -4,9 +4,9 @@ PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
 LAYOUT_VARIANT ?= base
-POWER_BUILD ?= $(PROJECT_DIR)/build/power-$(LAYOUT_VARIANT)
-POWER_RESULTS = $(FLOW_BUILD)/results/asap7/tarazed_llr/$(LAYOUT_VARIANT)
-POWER_LIMITS ?= $(PROJECT_DIR)/signoff/tarazed_llr.limits.toml
+POWER_BUILD ?= $(PROJECT_DIR)/build/power$(BLOCK_SUFFIX)-$(LAYOUT_VARIANT)
+POWER_RESULTS = $(FLOW_BUILD)/results/asap7/$(TOP)/$(LAYOUT_VARIANT)
+POWER_LIMITS ?= $(PROJECT_DIR)/$(BLOCK_LIMITS)
 POWER_TIMER = FLOW_HOME=$(FLOW_HOME) NETLIST=$(POWER_RESULTS)/6_final.v SPEF=$(POWER_RESULTS)/6_final.spef \
     SDC=$(PROJECT_DIR)/constraints/func.sdc LIMITS=$(POWER_LIMITS)
 

@@ -12,6 +12,11 @@ import tomllib
 def read_settings(path):
     settings = {}
     for line in open(path):
+        # A derivative's settings include the released ones, which its own lines then override.
+        included = re.match(r"\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$", line)
+        if included:
+            settings.update(read_settings(os.path.join(os.path.dirname(path), included.group(1))))
+            continue
         match = re.match(r"\s*(?:override\s+)?export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
@@ -82,6 +87,65 @@ def read_def(path):
     return design
 
 
+def lane_index(name):
+    match = re.search(r"g_ram\\?\[(\d+)\\?\]\.(\w+)$", name)
+    return (int(match.group(1)), match.group(2)) if match else (None, None)
+
+
+def check_banks(rows, table, core, halo, settings, design, dbu, check):
+    """Two rows of replay SRAMs: bank 0 below bank 1 in columns, the frame table, the strips and the bank
+    multiplexers."""
+    lower, upper = rows
+    # columns of two
+    for below, above in zip(lower, upper):
+        below_index, below_leaf = lane_index(below[0])
+        above_index, above_leaf = lane_index(above[0])
+        check(below_leaf == "u_ram" and above_leaf not in (None, "u_ram") and below_index == above_index and
+              abs(below[1][1] - above[1][1]) < 1e-3 and below[1][3] == above[1][3],
+              f"column at x {below[1][1]:.2f} um: {below[0]} under {above[0]}")
+    top = upper[0][1][2] + upper[0][1][5]
+    check(upper[0][1][2] >= lower[0][1][2] + lower[0][1][5] and upper[0][1][2] - lower[0][1][2] - lower[0][1][5] <= 2 * halo + 0.3,
+          f"upper row directly above the lower row, {upper[0][1][2] - lower[0][1][2] - lower[0][1][5]:.2f} um apart")
+
+    # frame table and strips
+    if len(table) == 1:
+        name, (master, x, y, orient, width, height) = table[0]
+        row_end = upper[-1][1][1] + upper[-1][1][4]
+        check(abs(x - row_end) < 1e-3 and abs(y + height - top) < 1e-3 and orient == "FN",
+              f"frame table at the east end of the upper row, level with its top edge, {orient}")
+        west_strip = lower[0][1][1] - core[0]
+        east_strip = core[2] - (x + width)
+        check(abs(west_strip - float(settings["WEST_STRIP"])) < 0.1 and east_strip >= 20.0,
+              f"strips of {west_strip:.2f} um west (setting {settings['WEST_STRIP']}) and {east_strip:.2f} um east (20 or more)")
+
+    # bank multiplexers
+    # A multiplexer reads a replay SRAM's read data; it must stand in its pair's channel, within
+    # MUX_HEIGHT of the top of the SRAM block.
+    srams = {name: pair for row in rows for pair, (name, _) in enumerate(row)}
+    channels = []
+    for index in range(0, 8, 2):
+        west, east = lower[index][1], lower[index + 1][1]
+        channels.append((west[1] + west[4], east[1]))
+    reach = float(settings["MUX_HEIGHT"])
+    outside = []
+    readers = 0
+    for net, connections in design["nets"].items():
+        sources = [srams[inst] // 2 for inst, pin in connections if inst in srams and pin.startswith("rd_out")]
+        if not sources:
+            continue
+        for inst, pin in connections:
+            if inst in srams or inst not in design["components"]:
+                continue
+            readers += 1
+            master, x, y, orient = design["components"][inst]
+            left, right = channels[sources[0]]
+            if not (left <= x / dbu <= right and top - reach - 1e-3 <= y / dbu <= top):
+                outside.append(f"{inst} at {x / dbu:.2f} {y / dbu:.2f}")
+    check(readers > 0 and not outside,
+          f"{readers} reads of SRAM read data, in bank multiplexers at the north end of their channels" +
+          (f"; {len(outside)} not, such as {outside[:3]}" if outside else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
@@ -90,6 +154,7 @@ def main():
                                                          "tarazed_llr.limits.toml"))
     parser.add_argument("--chains", action="store_true", help="require stitched scan chains")
     parser.add_argument("--legal", action="store_true", help="the cells are legalized, so hold them to the keep-outs")
+    parser.add_argument("--banks", type=int, default=1, help="rows of replay SRAMs, one a bank")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.config)
@@ -153,9 +218,11 @@ def main():
 
     # macros and keep-outs
     halo = float(settings["MACRO_HALO"])
-    replay = sorted((item for item in macros.items() if item[1][0] == "fakeram_256x128"), key=lambda item: item[1][1])
+    replay = sorted((item for item in macros.items() if item[1][0] == "fakeram_256x128"),
+                    key=lambda item: (item[1][2], item[1][1]))
     table = [item for item in macros.items() if item[1][0] == "fakeram7_256x32"]
-    check(len(replay) == 8 and len(table) == 1, f"{len(replay)} replay SRAMs and {len(table)} frame table placed")
+    check(len(replay) == 8 * arguments.banks and len(table) == 1,
+          f"{len(replay)} replay SRAMs and {len(table)} frame table placed")
     for name, (master, x, y, orient, width, height) in macros.items():
         inside = core[0] - 1e-3 <= x and x + width <= core[2] + 1e-3 and core[1] - 1e-3 <= y and y + height <= core[3] + 1e-3
         check(inside, f"{name} inside the core")
@@ -163,12 +230,17 @@ def main():
                       box[2] / dbu >= x + width + halo - 1e-3 and box[3] / dbu >= y + height + halo - 1e-3
                       for box in design["blockages"])
         check(covered, f"{name} has a keep-out of {halo} um")
-    for index in range(0, len(replay) - 1, 2):
-        west, east = replay[index], replay[index + 1]
-        check(west[1][3] == "FN" and east[1][3] == "N",
-              f"pair {index // 2}: {west[0]} {west[1][3]}, {east[0]} {east[1][3]} (want FN and N, that is MY and R0)")
-        gap = east[1][1] - (west[1][1] + west[1][4])
-        check(8.0 <= gap <= 12.0, f"pair {index // 2}: pin channel {gap:.2f} um")
+    rows = [replay[start:start + 8] for start in range(0, len(replay), 8)]
+    for row_index, row in enumerate(rows):
+        label = f"row {row_index}, " if len(rows) > 1 else ""
+        for index in range(0, len(row) - 1, 2):
+            west, east = row[index], row[index + 1]
+            check(west[1][3] == "FN" and east[1][3] == "N",
+                  f"{label}pair {index // 2}: {west[0]} {west[1][3]}, {east[0]} {east[1][3]} (want FN and N, that is MY and R0)")
+            gap = east[1][1] - (west[1][1] + west[1][4])
+            check(8.0 <= gap <= 12.0, f"{label}pair {index // 2}: pin channel {gap:.2f} um")
+    if arguments.banks == 2 and len(rows) == 2 and all(len(row) == 8 for row in rows):
+        check_banks(rows, table, core, halo, settings, design, dbu, check)
 
     # rows and cells off the keep-outs
     def overlaps(left, bottom, right, top, box):

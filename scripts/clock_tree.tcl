@@ -30,7 +30,7 @@ read_liberty $platform/fakeram7_256x32.lib
 
 # read the routed design
 read_verilog $::env(NETLIST)
-link_design tarazed_llr
+link_design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "tarazed_llr"}]
 read_spef $::env(SPEF)
 set clock_tree_built 1
 read_sdc $::env(SDC)
@@ -83,8 +83,9 @@ if {[dict size $insertion] == 2} {
 # The offset is held to its range at the slow corner, where the tree was balanced, and only reported
 # at the others, where every delay scales down with the cells.
 set srams [get_cells -filter "ref_name =~ fakeram*" -hierarchical *]
-if {[llength $srams] != 9} {
-    verdict 0 "[llength $srams] SRAMs found, 9 expected"
+set expected [expr {[info exists ::env(SRAM_COUNT)] ? $::env(SRAM_COUNT) : 9}]
+if {[llength $srams] != $expected} {
+    verdict 0 "[llength $srams] SRAMs found, $expected expected"
 }
 foreach sram $srams {
     set name [get_full_name $sram]

@@ -66,7 +66,7 @@ foreach sram {fakeram_256x128 fakeram7_256x32} {
 
 # read the routed design
 read_verilog $::env(NETLIST)
-link_design tarazed_llr
+link_design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "tarazed_llr"}]
 read_spef $::env(SPEF)
 set clock_tree_built 1
 read_sdc $::env(SDC)

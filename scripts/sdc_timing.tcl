@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] read_corners.tcl]
 # read the block
 puts "sdc timing: reading the block"
 read_verilog $::env(BLOCK_NETLIST)
-link_design tarazed_llr
+link_design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "tarazed_llr"}]
 foreach corner $corners {
     read_spef -corner $corner $::env(BLOCK_SPEF)
 }

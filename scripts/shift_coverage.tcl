@@ -24,7 +24,7 @@ read_liberty $platform/fakeram7_256x32.lib
 # SPEF=none times a placed netlist without parasitics and with ideal clocks: that judges which checks
 # the timer makes, not their slack.
 read_verilog $::env(NETLIST)
-link_design tarazed_llr
+link_design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "tarazed_llr"}]
 if {$::env(SPEF) ne "none"} {
     if {![file readable $::env(SPEF)]} {
         fail "no parasitics at $::env(SPEF)"

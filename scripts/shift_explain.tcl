@@ -12,7 +12,7 @@ foreach vt {L R SL} {
 read_liberty $platform/fakeram_256x128.lib
 read_liberty $platform/fakeram7_256x32.lib
 read_verilog $::env(NETLIST)
-link_design tarazed_llr
+link_design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "tarazed_llr"}]
 read_spef $::env(SPEF)
 set clock_tree_built 1
 read_sdc $::env(SDC)

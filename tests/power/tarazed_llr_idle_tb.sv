@@ -72,7 +72,11 @@ module tarazed_llr_idle_tb;
   logic [31:0] scan_out;
 
   // The routed netlist has no parameters.
+`ifdef TARAZED_LLR_512
+  tarazed_llr_512 dut (.*);
+`else
   tarazed_llr dut (.*);
+`endif
 
   llr_axil_manager axil (
     .cfg_clk   (cfg_clk),

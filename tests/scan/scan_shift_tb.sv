@@ -14,7 +14,11 @@ module scan_shift_tb;
   wire [CHAINS-1:0] scan_out;
 
   // shift mode, with the shift clock on both clock pins
+`ifdef TARAZED_LLR_512
+  tarazed_llr_512 dut (
+`else
   tarazed_llr dut (
+`endif
     .core_clk        (shift_clk),
     .cfg_clk         (shift_clk),
     .core_rst_n      (1'b1),

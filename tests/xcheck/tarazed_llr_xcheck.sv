@@ -1,5 +1,11 @@
 // Four-state reset check
 
+`ifdef TARAZED_LLR_512
+`define XCHECK_TOP tarazed_llr_512
+`else
+`define XCHECK_TOP tarazed_llr
+`endif
+
 module tarazed_llr_xcheck;
   import tarazed_llr_pkg::*;
 
@@ -63,9 +69,9 @@ module tarazed_llr_xcheck;
 
   // A layout netlist has no parameters, and its scan outputs carry the chains' unreset registers.
 `ifdef XCHECK_NETLIST
-  tarazed_llr dut (.*);
+  `XCHECK_TOP dut (.*);
 `else
-  tarazed_llr #(.BOUNDARIES(B)) dut (.*);
+  `XCHECK_TOP #(.BOUNDARIES(B)) dut (.*);
 `endif
 
   // run both clocks from one process, edges in one time step
