@@ -1,14 +1,14 @@
 # Synthesis, layout and equivalence targets
 
 PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(PROJECT_DIR)/mk/block.mk
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
 FLOW_THREADS ?= 8
-TOP := tarazed_llr
 export PROJECT_DIR FLOW_HOME
 
-# RTL files, from design.json
-RTL_FILES ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json)
+# RTL files, from the block's design description
+RTL_FILES ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/$(DESIGN_JSON))
 
 SYNTH_DIR = $(FLOW_BUILD)/synth
 NETLIST = $(SYNTH_DIR)/$(TOP).v
@@ -19,18 +19,21 @@ SRAM_LIBS = $(PLATFORM_LIBS)/fakeram_256x128.lib $(PLATFORM_LIBS)/fakeram7_256x3
 
 # The flow takes gatesyn's netlist in place of its own synthesis, and -o keeps make from rebuilding it.
 ORFS = $(MAKE) -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW_BUILD) \
+    DESIGN_CONFIG=$(PROJECT_DIR)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) \
     OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(FLOW_THREADS) \
     SYNTH_NETLIST_FILES=$(NETLIST) SKIP_REPORT_METRICS=1 \
     -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 LAYPNR = /usr/local/bin/laypnr -threads $(FLOW_THREADS) -exit
 
-.PHONY: synth floorplan place eco route ci-flow eqcheck flow-clean FORCE
+.PHONY: synth floorplan place eco route ci-flow eqcheck hold-table flow-clean FORCE
 
 # synthesis
-$(NETLIST): $(RTL_FILES) $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/tools/synth.tcl
+# The derivative passes its top and define to the script; the released block takes the script's defaults.
+SYNTH_BLOCK = $(if $(RTL_DEFINES),TOP=$(TOP) RTL_DEFINES="$(RTL_DEFINES)")
+
+$(NETLIST): $(RTL_FILES) $(PROJECT_DIR)/$(DESIGN_JSON) $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)
-	cd $(PROJECT_DIR) && NUM_CORES=$(FLOW_THREADS) gatesyn tools/synth.tcl $(SYNTH_DIR) constraints/func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	cd $(PROJECT_DIR) && $(SYNTH_BLOCK) NUM_CORES=$(FLOW_THREADS) gatesyn tools/synth.tcl $(SYNTH_DIR) constraints/func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "synth:|FLOW-04|^cells|^registers|^area|slack" $(SYNTH_DIR)/synth.log
 
@@ -38,8 +41,10 @@ synth: $(NETLIST)
 
 # The flow's own make goes by dates and is told that the netlist is old, so the stages after synthesis
 # start again here whenever the content of the netlist, the constraints or the layout settings changes.
-# The ECO script is left out, since only the ECO reads it, and so is the hold repair trial's folder.
-FLOW_INPUTS = $(NETLIST) $(filter-out $(ECO_SCRIPT) $(PROJECT_DIR)/flow/hold_trial,$(wildcard $(PROJECT_DIR)/constraints/*.sdc $(PROJECT_DIR)/flow/*))
+# The ECO script is left out, since only the ECO reads it, and so are the folders of the hold repair trial
+# and the derivative. The derivative's stages also follow its own settings and the scripts that they name.
+FLOW_INPUTS = $(NETLIST) $(filter-out $(ECO_SCRIPT) $(PROJECT_DIR)/flow/hold_trial $(BLOCK_FLOW_DIR),$(wildcard $(PROJECT_DIR)/constraints/*.sdc $(PROJECT_DIR)/flow/*)) \
+    $(BLOCK_FLOW_INPUTS)
 
 $(RESULTS)/1_2_yosys.v: $(NETLIST) FORCE
 	mkdir -p $(RESULTS)
@@ -62,7 +67,7 @@ floorplan: $(RESULTS)/1_2_yosys.v
 place: $(RESULTS)/1_2_yosys.v
 	$(ORFS) place
 	cd $(FLOW_BUILD) && PLACED_STAGE=3_place PLACED_DEF=placed.def $(LAYPNR) $(PROJECT_DIR)/tools/write_placed.tcl
-	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --chains --legal $(FLOW_BUILD)/placed.def
+	python3 $(PROJECT_DIR)/scripts/check_floorplan.py $(FLOORPLAN_CHECK_ARGS) --chains --legal $(FLOW_BUILD)/placed.def
 
 # post-route ECO on the detailed routes
 # The flow's fill step reads 5_2_route.odb, so the router's own database is kept as 5_2_drt.odb and the
@@ -71,11 +76,15 @@ place: $(RESULTS)/1_2_yosys.v
 # endpoints that meet the margin narrowly unless it is given -hold_missed_only.
 ECO_SCRIPT = $(PROJECT_DIR)/flow/eco.tcl
 ECO_LOG = $(FLOW_BUILD)/logs/asap7/$(TOP)/base/5_2_eco.log
-ECO_INPUTS = $(RESULTS)/5_2_drt.odb $(ECO_SCRIPT) $(PROJECT_DIR)/flow/config.mk \
+ECO_INPUTS = $(RESULTS)/5_2_drt.odb $(ECO_SCRIPT) $(PROJECT_DIR)/flow/config.mk $(BLOCK_ECO_INPUTS) \
     $(wildcard $(PROJECT_DIR)/constraints/*.sdc) /opt/signoff/sdc.tcl
 
+# The derivative repairs hold on global routes, and the router's -hold_missed_only reaches that stage's
+# hook as ROUTE_HOLD_REPAIR_ARGS.
+ROUTE_REPAIR_ENV = $(if $(RTL_DEFINES),ROUTE_HOLD_REPAIR_ARGS=-hold_missed_only)
+
 eco: $(RESULTS)/1_2_yosys.v
-	$(ORFS) $(RESULTS)/5_2_route.odb
+	$(ROUTE_REPAIR_ENV) $(ORFS) $(RESULTS)/5_2_route.odb
 	cd $(RESULTS) && \
 	if [ "$$(sha256sum < 5_2_route.odb | cut -c1-64)" != "$$(cat 5_2_eco_output.sha256 2>/dev/null)" ]; then \
 	    echo "eco: new routes from the router, kept as 5_2_drt.odb"; \
@@ -105,12 +114,12 @@ route: eco
 # CI: the flow through global placement, held to its checks, then the equivalence check
 ci-flow: $(RESULTS)/1_2_yosys.v
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
-	cd $(FLOW_BUILD) && RESULTS_DIR=$(RESULTS) CHECK_SDC=$(PROJECT_DIR)/constraints/func.sdc $(LAYPNR) $(PROJECT_DIR)/flow/ci_checks.tcl
+	cd $(FLOW_BUILD) && RESULTS_DIR=$(RESULTS) CHECK_SDC=$(PROJECT_DIR)/constraints/func.sdc $(LAYPNR) $(PROJECT_DIR)/$(CI_CHECKS)
 	cd $(FLOW_BUILD) && RESULTS_DIR=$(RESULTS) CHECK_SDC=$(PROJECT_DIR)/constraints/shift.sdc PLACED_NETLIST=$(FLOW_BUILD)/global_placed.v \
-	    $(LAYPNR) $(PROJECT_DIR)/flow/ci_checks.tcl
+	    $(LAYPNR) $(PROJECT_DIR)/$(CI_CHECKS)
 	$(MAKE) --no-print-directory shift-coverage-placed
 	cd $(FLOW_BUILD) && PLACED_STAGE=3_3_place_gp PLACED_DEF=global_placed.def $(LAYPNR) $(PROJECT_DIR)/tools/write_placed.tcl
-	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --chains $(FLOW_BUILD)/global_placed.def
+	python3 $(PROJECT_DIR)/scripts/check_floorplan.py $(FLOORPLAN_CHECK_ARGS) --chains $(FLOW_BUILD)/global_placed.def
 	$(MAKE) -f $(PROJECT_DIR)/tools/flow.mk eqcheck EQ_ODB=$(RESULTS)/3_3_place_gp.odb
 
 # equivalence of a flow stage's netlist with the RTL
@@ -120,7 +129,7 @@ EQ_ODB ?= $(RESULTS)/3_3_place_gp.odb
 
 eqcheck: $(NETLIST)
 	mkdir -p $(FLOW_BUILD)/eqcheck
-	cd $(PROJECT_DIR) && gatesyn ref --top $(TOP) $(addprefix --lib ,$(SS_LIBS) $(SRAM_LIBS)) \
+	cd $(PROJECT_DIR) && gatesyn ref --top $(TOP) $(addprefix -D ,$(RTL_DEFINES)) $(addprefix --lib ,$(SS_LIBS) $(SRAM_LIBS)) \
 	    --remove-port scan_out --hierarchical --findings $(FLOW_BUILD)/eqcheck/ref.findings \
 	    -o $(FLOW_BUILD)/eqcheck/ref.v $(RTL_FILES)
 	cd $(FLOW_BUILD) && EQ_ODB=$(EQ_ODB) EQ_NETLIST=eqcheck/netlist.v $(LAYPNR) $(PROJECT_DIR)/tools/write_netlist.tcl
@@ -142,6 +151,17 @@ eqcheck: $(NETLIST)
 	  echo "threads: $(FLOW_THREADS)"; \
 	  echo "budget_wall_s: 3600" ) > $(FLOW_BUILD)/eqcheck/job.yaml
 	cd $(realpath $(FLOW_BUILD)) && eqcheck --config eqcheck/job.yaml
+
+# hold slack on the wire estimates against extraction, on the block's routed layout
+# The derivative takes its hold margins on global routes from this table.
+HOLD_TABLE = $(FLOW_BUILD)/reports/asap7/$(TOP)/base/estimate_table.txt
+
+hold-table:
+	mkdir -p $(dir $(HOLD_TABLE))
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/hold_trial/estimate_table.tcl RUN_LOG_NAME_STEM=estimate_table \
+	    TABLE_DB=$(RESULTS)/6_final.odb TABLE_NEAR=40 TABLE_FILE=$(HOLD_TABLE) > /dev/null
+	grep -q "^estimate table: wrote" $(FLOW_BUILD)/logs/asap7/$(TOP)/base/estimate_table.log
+	cat $(HOLD_TABLE)
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects

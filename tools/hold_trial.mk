@@ -26,9 +26,9 @@ hold-trial-table:
 	cat $(TABLE_FILE)
 
 # The trial starts again whenever the netlist, the constraints or a layout setting changes. The ECO
-# script and the table script are left out, as for the release flow.
+# script and the table script are left out, as for the release flow, and so is the derivative's folder.
 TRIAL_INPUTS = $(TRIAL_NETLIST) $(wildcard $(PROJECT_DIR)/constraints/*.sdc) \
-    $(filter-out $(ECO_SCRIPT) $(TRIAL_DIR),$(wildcard $(PROJECT_DIR)/flow/*)) \
+    $(filter-out $(ECO_SCRIPT) $(TRIAL_DIR) $(BLOCK_FLOW_DIR),$(wildcard $(PROJECT_DIR)/flow/*)) \
     $(filter-out $(TRIAL_DIR)/estimate_table.tcl,$(wildcard $(TRIAL_DIR)/*))
 
 hold-trial-stamp: eco1-synth

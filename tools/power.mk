@@ -4,15 +4,15 @@ PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 SIM_THREADS ?= 4
 LAYOUT_VARIANT ?= base
-POWER_BUILD ?= $(PROJECT_DIR)/build/power-$(LAYOUT_VARIANT)
-POWER_NETLIST ?= $(PROJECT_DIR)/build/flow/results/asap7/tarazed_llr/$(LAYOUT_VARIANT)/6_final.v
+POWER_BUILD ?= $(PROJECT_DIR)/build/power$(BLOCK_SUFFIX)-$(LAYOUT_VARIANT)
+POWER_NETLIST ?= $(FLOW_BUILD)/results/asap7/$(TOP)/$(LAYOUT_VARIANT)/6_final.v
 
 # Layouts after release 1.0 carry ECO 1, so they run the testbench of its patched copy.
 POWER_TREE = $(if $(filter base,$(LAYOUT_VARIANT)),,eco1-tree)
 POWER_TB ?= $(if $(filter base,$(LAYOUT_VARIANT)),$(PROJECT_DIR)/tb,$(PROJECT_DIR)/build/eco1/tree/tb)
 POWER_MODELS = $(PROJECT_DIR)/tb/models/fakeram_256x128.sv $(PROJECT_DIR)/tb/models/fakeram7_256x32.sv
 POWER_KIT_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
-POWER_POPPY = cd $(POWER_BUILD) && poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) -nospecify \
+POWER_POPPY = cd $(POWER_BUILD) && poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) -nospecify $(addprefix +define+,$(RTL_DEFINES)) \
     $$(for model in cells/*.v; do echo -v $$model; done) $(addprefix -v ,$(POWER_MODELS)) -I $(POWER_TB)
 
 # poppy writes escaped instance names without their backslash (u_tx_merge/_15280_), which the timer

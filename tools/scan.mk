@@ -4,11 +4,11 @@ PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
 LAYOUT_VARIANT ?= base
-SCAN_BUILD ?= $(PROJECT_DIR)/build/scan$(if $(filter-out base,$(LAYOUT_VARIANT)),-$(LAYOUT_VARIANT))
+SCAN_BUILD ?= $(PROJECT_DIR)/build/scan$(BLOCK_SUFFIX)$(if $(filter-out base,$(LAYOUT_VARIANT)),-$(LAYOUT_VARIANT))
 SCAN_THREADS ?= 2
 
 # the stage that the flow wrote last, from global placement on, when the chains are stitched
-SCAN_RESULTS = $(FLOW_BUILD)/results/asap7/tarazed_llr/$(LAYOUT_VARIANT)
+SCAN_RESULTS = $(FLOW_BUILD)/results/asap7/$(TOP)/$(LAYOUT_VARIANT)
 SCAN_STAGES = 3_3_place_gp.odb 3_4_place_resized.odb 3_5_place_dp.odb 3_place.odb 4_1_cts.odb 4_cts.odb \
     5_1_grt.odb 5_2_route.odb 5_3_fillcell.odb 5_route.odb 6_final.v
 SCAN_CANDIDATES = $(wildcard $(addprefix $(SCAN_RESULTS)/,$(SCAN_STAGES)))
@@ -19,6 +19,7 @@ SCAN_VERILOG = $(if $(filter %.odb,$(SCAN_NETLIST)),$(SCAN_BUILD)/netlist.v,$(ab
 SCAN_KIT_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 SCAN_SRAM_MODELS = $(PROJECT_DIR)/tb/models/fakeram_256x128.sv $(PROJECT_DIR)/tb/models/fakeram7_256x32.sv
 SCAN_POPPY = poppy sim --timescale 1ns/1ps --threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS) -nospecify \
+    $(addprefix +define+,$(RTL_DEFINES)) \
     $(foreach vt,L R SL,$(foreach model,$(notdir $(SCAN_KIT_MODELS)),-v $(SCAN_BUILD)/cells/$(vt)_$(model))) \
     $(addprefix -v ,$(SCAN_SRAM_MODELS)) --top scan_shift_tb $(PROJECT_DIR)/tests/scan/scan_shift_tb.sv
 

@@ -2,14 +2,14 @@
 
 PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
-SIM_BUILD ?= $(PROJECT_DIR)/build/sim
+SIM_BUILD ?= $(PROJECT_DIR)/build/sim$(BLOCK_SUFFIX)
 SIM_THREADS ?= 4
 
-SIM_DESIGN ?= $(PROJECT_DIR)/design.json
+SIM_DESIGN ?= $(PROJECT_DIR)/$(DESIGN_JSON)
 SIM_RTL = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SIM_DESIGN))
 SIM_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SIM_MODELS = tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv
-POPPY = poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) -v $(SIM_CELLS)
+POPPY = poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) $(addprefix +define+,$(RTL_DEFINES)) -v $(SIM_CELLS)
 
 .PHONY: xcheck xcheck-selftest xcheck-netlist xcheck-netlist-selftest
 
@@ -33,10 +33,10 @@ xcheck-selftest:
 # the same check on a layout netlist, with the kit's cell models and no delays
 # The kit's models carry RVT names only, so each threshold gets a renamed copy in the build folder.
 LAYOUT_VARIANT ?= base
-XCHECK_NETLIST ?= $(PROJECT_DIR)/build/flow/results/asap7/tarazed_llr/$(LAYOUT_VARIANT)/6_final.v
+XCHECK_NETLIST ?= $(FLOW_BUILD)/results/asap7/$(TOP)/$(LAYOUT_VARIANT)/6_final.v
 XCHECK_KIT_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 XCHECK_NETLIST_RUN = cd $(PROJECT_DIR) && poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) -nospecify \
-    +define+XCHECK_NETLIST $$(for model in $(SIM_BUILD)/cells/*.v; do echo -v $$model; done) \
+    +define+XCHECK_NETLIST $(addprefix +define+,$(RTL_DEFINES)) $$(for model in $(SIM_BUILD)/cells/*.v; do echo -v $$model; done) \
     $(addprefix -v ,$(SIM_MODELS)) --top tarazed_llr_xcheck rtl/tarazed_llr_pkg.sv $(XCHECK_NETLIST) \
     tests/xcheck/tarazed_llr_xcheck.sv
 

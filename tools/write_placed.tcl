@@ -1,6 +1,6 @@
 # Placed DEF and slow-corner timing, in laypnr
 
-set design tarazed_llr
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "tarazed_llr"}]
 set results results/asap7/$design/base
 set platform $::env(FLOW_HOME)/platforms/asap7
 set stage $::env(PLACED_STAGE)
