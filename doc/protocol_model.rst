@@ -26,12 +26,17 @@ reports no error within five minutes. Each run writes ``NAME.log`` in the build
 folder, with the counterexample trace when there is one, and the make target
 prints the state count, the time and the cover counts.
 
+``make model`` also runs the pipeline model at a second size, with a window of
+2 and a frame table of one word, which checks the table as full as in the
+512-row derivative (see `512-row derivative`_).
+
 ``make model-counterexamples`` switches off each rule change in turn (the
 constants ``RESTART_TAGS``, ``RESUME_AFTER_CUT_SENT`` and
 ``RESEND_AFTER_PREFIX``) and passes only if the model then finds an error. It
-shows that the checks can fail. Neither target runs in CI.
+also runs the pipeline model with a window of 3 against a table of one word,
+which must fail. It shows that the checks can fail. Neither target runs in CI.
 
-.. list-table:: Runs on this machine, four threads
+.. list-table:: Runs on this machine, two threads (``MODEL_THREADS=2``)
    :header-rows: 1
 
    * - Model
@@ -42,18 +47,32 @@ shows that the checks can fail. Neither target runs in CI.
    * - message model
      - 27,034,056
      - 134,322,671
-     - 135 s
+     - 288 s
      - no error, 7 covers hit
    * - pipeline model
      - 3,677,724
      - 31,093,883
-     - 76 s
+     - 155 s
+     - no error, 7 covers hit
+   * - pipeline model, window 2 and a table of one word
+     - 1,855,111
+     - 13,535,176
+     - 62 s
      - no error, 7 covers hit
    * - the three variants without a rule change
-     - 29,705 to 534,227
-     - up to 3,979,870
-     - 9 s at most
+     - 194,039 to 1,531,133
+     - up to 11,848,504
+     - 56 s at most
      - an error each, as intended
+   * - pipeline model, window 3 and a table of one word
+     - 107,613
+     - 715,810
+     - 3 s
+     - an error, as intended
+
+With four threads, the default of ``make model``, the message model took 135 s
+and the pipeline model 76 s. With two threads the message model ends 12 s
+inside the five-minute limit.
 
 The ACK at R1 is a change of the RX ranks, which neither model holds.
 
@@ -407,6 +426,15 @@ restart rule so that it can act as either engine.
      - The second copy goes out whole with no idle block inside it. The resend
        from the NAK's number follows and includes the aborted frame. Every
        resent frame carries its own beats.
+   * - frame table written again during a resend (512-row derivative)
+     - Set ``RETRY_WINDOW`` to 512 and send frames of one row. The peer
+       withholds ACKs until 511 frames are outstanding, then acknowledges the
+       oldest one alone, so that the next frame's entry writes the table word
+       of the freed frame again. Then let the replay timer expire, or send a
+       NAK of the oldest outstanding frame, while the MAC keeps offering
+       frames.
+     - The resend sends every outstanding frame in order, each with its own
+       beats, and every later ACK frees exactly the rows of its frames.
 
 Decisions the specification leaves open
 ---------------------------------------
@@ -443,6 +471,59 @@ specification should state them.
 * A resend begins at the first frame boundary after the scheduler has taken
   the NAK, so a new frame may start in the cycle or two between the NAK's
   arrival at the scheduler and the resend. The peer drops it in its NAK wait.
+
+512-row derivative
+------------------
+
+``tarazed_llr_512`` changes four things that the models could see: 512 replay
+rows in two banks, a frame table whose 512 entries meet a window of up to 512
+frames, 13-bit table entries, and 10-bit row and frame counts. Both models
+were run again for it (see `Running the models`_).
+
+The message model needs no change. Its window of 2 against numbers modulo 8,
+with a frame a duplicate when 1 to 4 behind, is half the duplicate range. The
+derivative's window of 512 against 12-bit numbers, with duplicates up to 2,048
+behind, is a quarter of it, and the released window of 256 an eighth. The
+checks of order, exactly-once delivery, unexpected messages and deadlock
+depend on the window only through that ratio, which the model already holds
+tighter than either block. The model counts frames in its own small ranges, so
+the wider counts do not reach it.
+
+The pipeline model keeps its read latency. The bank bit of a read is
+registered with the address and selects the multiplexer after the SRAM
+outputs, with no register after it, so a row's data still reaches the skid
+register in the cycle after its read, and the skid register and the read
+credit are unchanged. The model's replay buffer, one single-port memory with
+that latency, stands for the two banks as it did for one, because each cycle
+still makes at most one access.
+
+The derivative does change one ratio that the pipeline checks. The frame table
+of ``tarazed_llr`` holds 512 entries against at most 256 outstanding frames,
+while the derivative's holds 512 against 511, so an entry is written again
+soon after its frame is freed. The model's own table of 8 entries is never
+written twice in a run of four frames, so it checks neither case. The second
+size therefore gives the window of 2 a table of one word (two entries), the
+window equal to the table as at the derivative's ``RETRY_WINDOW`` of 512, one
+frame tighter than the 511 that its rows allow. Its four frames (numbers 6,
+7, 0 and 1) share the word, so every run that finishes them writes it twice.
+It passes. With a window of 3 against the same table the model fails in the
+first second: a timeout's resend fetches the entry of frame 7 after frames 0
+and 1, admitted while 7 was still outstanding, have written the word again.
+The checks of the table can therefore fail, and a window larger than the
+table would break it.
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+* The derivative's sizes. A model of 512 rows and a window of 512 cannot
+  finish in five minutes, since a window of 3 already took the message model
+  to 81 million states. The models check the rules at the smallest size at
+  which requests collide.
+* The bank select. The split of rows 255 to 256 and 511 to 0 between the banks
+  is an address decode in the RTL, which the testbench checks with frames
+  whose rows cross those boundaries, sent again by NAK and by timeout.
+* The rate bound L + n <= 512, which the Design plan derives and the
+  workload run measures.
 
 Not checked
 -----------

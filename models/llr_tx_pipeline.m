@@ -5,6 +5,8 @@ const
   SEQ_COUNT : 8;
   WINDOW : 3;
   FRAMES : 4;
+  -- frame-table words of two frames each
+  TABLE_WORDS : 4;
   MAX_BEATS : 3;
   -- free rows that a frame needs at its start
   START_ROWS : 2;
@@ -26,7 +28,7 @@ type
   FrameId : 0 .. FRAMES;
   BeatIndex : 0 .. MAX_BEATS - 1;
   BeatCount : 0 .. MAX_BEATS;
-  Word : 0 .. SEQ_COUNT / 2 - 1;
+  Word : 0 .. TABLE_WORDS - 1;
   Half : 0 .. 1;
   Event : enum { NONE, ACK, NAK, TIMEOUT };
 
@@ -464,11 +466,11 @@ ruleset ready : boolean; event : Event; offset : 0 .. WINDOW - 1;
       if holdingValid & holdingSeq = readSeq then
         readEntry := holdingEnd;
       else
-        assert !isundefined(tableFor[readSeq / 2 % (SEQ_COUNT / 2)][readSeq % 2])
+        assert !isundefined(tableFor[readSeq / 2 % TABLE_WORDS][readSeq % 2])
           "frame-table entry read before it was written";
-        assert tableFor[readSeq / 2 % (SEQ_COUNT / 2)][readSeq % 2] = readSeq
-          "frame-table entry read before it was written";
-        readEntry := table[readSeq / 2 % (SEQ_COUNT / 2)][readSeq % 2];
+        assert tableFor[readSeq / 2 % TABLE_WORDS][readSeq % 2] = readSeq
+          "frame-table entry holds another frame";
+        readEntry := table[readSeq / 2 % TABLE_WORDS][readSeq % 2];
       end;
     end;
 
@@ -739,7 +741,7 @@ ruleset ready : boolean; event : Event; offset : 0 .. WINDOW - 1;
           assert holdingValid & Plus(holdingSeq, 1) = currentSeq
             "frame-table pair written without its first half";
           tableWrite := true;
-          tableWriteWord := currentSeq / 2 % (SEQ_COUNT / 2);
+          tableWriteWord := currentSeq / 2 % TABLE_WORDS;
           tableWriteEnd[0] := holdingEnd;
           tableWriteEnd[1] := writeRow;
           tableWriteSeq := currentSeq;
