@@ -391,8 +391,8 @@ Numbers and window
 Data frames carry 12-bit sequence numbers, consecutive from the number agreed
 at the link restart and compared modulo 4,096. A data frame is *outstanding*
 from its admission until an ACK covers it. At most ``RETRY_WINDOW`` (1 to 256,
-and 1 to 512 in the 512-row derivative) frames are outstanding. The sender ignores an ACK or NAK whose number is not
-that of an outstanding frame.
+and 1 to 512 in the 512-row derivative) frames are outstanding. The sender
+ignores an ACK or NAK whose number is not that of an outstanding frame.
 
 Receiver rules
 ~~~~~~~~~~~~~~
@@ -749,9 +749,9 @@ entry for each of 512 sequence numbers (bits 8:0 of the number).
 Registers of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These three registers differ from the table in `Control registers`_. Every
-other register, and every rule for transactions, strobes and clears, is the
-same.
+These three registers differ from the table in `Control registers`_, and the
+counters saturate. Every other register, and every rule for transactions,
+strobes and clears, is the same.
 
 .. list-table::
    :header-rows: 1

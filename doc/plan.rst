@@ -5,7 +5,9 @@ tarazed-llr is the link-level retry engine of one 800G NIC port. It sits
 between the MAC on its west side and the PCS and FEC decoder on its east side,
 and the NIC holds eight copies, one per port. The block is hardened as one flat
 level, ``tarazed_llr``, in ASAP7 at 1,062.5 MHz (941.176 ps). It holds nine
-SRAMs and about 50,000 standard cells. The Interface specification states what
+SRAMs and about 50,000 standard cells. A derivative with 512 replay rows and
+17 SRAMs, ``tarazed_llr_512``, is built from the same RTL as a second flat level
+(section `512-row derivative`_). The Interface specification states what
 you see at the ports and registers. This plan gives the structure behind them,
 the floorplan and clocking, and the budgets that the layout must meet.
 
@@ -807,6 +809,438 @@ two RTL changes after the first freeze: the peer's ACK and NAK are taken at R1 (
 frame starts only with two rows free (commit f51639d). The RTL is frozen again at commit f51639d, at
 the same outline. It synthesizes to 48,315 cells, 17,038 of them registers, and its scan netlist and
 the SRAMs take 45.98% of the core.
+
+512-row derivative
+------------------
+
+``tarazed_llr_512`` is a second block built from the same RTL. The define
+``TARAZED_LLR_512`` selects it (in the design file of the derivative, in
+synthesis and in the testbench), and without the define every file elaborates
+exactly as for ``tarazed_llr``. It is hardened as its own flat level with its
+own sign-off configuration. It keeps the ports, clocks, modes, ranks,
+latencies and budgets of release 1.3, and the event counters that stop at
+0xFFFFFFFF. The replay buffer doubles to 512 rows (64 KiB, 482 ns of traffic),
+because 256 rows hold the testbench's loop but not a long frame on top of it,
+which kept frames of 1,518 to 9,216 bytes near three quarters of the rate
+(`Replay rows and the ACK loop`_).
+
+The released block must build as before from the same commit. CI compares the
+synthesized netlists of releases 1.0 and 1.1 with their recorded checksums
+before the flow runs, and ``make signoff`` rebuilds the released layouts and
+checks them against their recorded DEF checksums.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``tarazed_llr``
+     - ``tarazed_llr_512``
+   * - replay rows
+     - 256 (32 KiB, 241 ns)
+     - 512 (64 KiB, 482 ns)
+   * - replay SRAMs
+     - 8 ``fakeram_256x128``
+     - 16 ``fakeram_256x128`` in two banks of 8, bank = row bit 8
+   * - frame table
+     - 1 ``fakeram7_256x32``, 12-bit entries
+     - the same macro and word address, 13-bit entries
+   * - row pointers, row and frame counts
+     - 8 and 9 bits
+     - 9 and 10 bits
+   * - ``RETRY_WINDOW``
+     - 1 to 256, reset 256
+     - 1 to 512, reset 512
+   * - ``ID``
+     - 0x4C4C5202 (release 1.3)
+     - 0x4C4C5301
+   * - SRAMs placed
+     - 9
+     - 17
+   * - core, first estimate
+     - 187 x 234 um
+     - 235 x 294 um
+
+The TX plan (section TX of the 512-row derivative) and the control register
+plan (section Control registers of the derivative) give the changes inside the
+units. Everything that this section does not change is as described above.
+
+Bank multiplexer and read latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each cycle still makes at most one access to the replay buffer, a T1 write or
+a resend read, so one port per bank serves it and the scheduler's rule is
+unchanged. A write goes to the bank that row bit 8 selects, with the same data
+bus to both banks. The bank bit of a read is registered at the edge at which
+the SRAMs take the address, and it selects a 2:1 multiplexer for each bit
+after the SRAM outputs, at the north end of each pair's pin channel. No
+register follows the multiplexer. The read data therefore reaches T3 one cycle
+after the read, as before, and T3's two-entry skid register and the
+scheduler's read credit are unchanged. The TX pipeline model was run again
+with that latency (Protocol models, section 512-row derivative).
+
+The read path gains the multiplexer and the lower bank's distance, and the
+write path a second load per bit, 84 um from the first. The estimates below
+take the budgets of `Memories`_ and the clock-tree estimate's 0.55 ps per um
+of repeated wire, a fifth slower for the RVT repeaters of data paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Longest wire
+     - Estimate at SS
+     - Budget for wires and cells
+   * - read, lower SRAM of the westernmost pair to T3
+     - about 130 um up the channel, 165 um east over the upper row on M6 and
+       30 um north, 325 um
+     - 215 ps of wire and 30 ps for the multiplexer
+     - 683 ps
+   * - write, T1 to the lower SRAM of the easternmost pair
+     - about 100 um east and 150 um south, 250 um
+     - 165 ps
+     - 688 ps
+
+The west to east buses cross a core 235 um wide instead of 187 um, so each
+rank's wire is about 26% longer, about 10 ps more per rank at SS.
+
+``pcs_tx_ready`` enters every clock gate of T3 through one gate, and the plan
+of ``tarazed_llr`` left it 10 to 30 ps at SS (the released layouts met every
+path with at least 47.5 ps). With the lane windows spread over the whole
+edge, T3 spans about twice the height, and the wire from the pin in the
+control window to the gates of the lowest lanes grows by about 70 um, about
+40 ps. The first layout's slack decides. If the path misses, the pin moves to
+the middle of the TX lane windows, which halves that growth.
+
+Rows and rate
+~~~~~~~~~~~~~
+
+The admission rules are those of `Cut frames`_: a frame starts only with two
+rows free, and a frame that runs out of rows is cut and resent once the free
+rows cover a ``MAX_FRAME_BYTES`` frame. As in `Replay rows and the ACK loop`_,
+a frame of n rows holds its first row for n - 1 + L cycles, which must fit in
+the 512 rows, and the two-row start takes one cycle more. Frames of n rows
+therefore run at full rate when L + n <= 512. For the longest frame, 73 rows,
+that holds up to L = 439 cycles (413 ns). At L = 440 one start in seven waits
+a cycle, 511 of 512 cycles (99.8%). The testbench's loop is 253 cycles one
+way, and the peer's wait for the end of its own frame adds up to 72 both ways,
+so every mix of the workload run runs at full rate.
+
+The start rule also caps the frames of one row at 511 outstanding, so a
+``RETRY_WINDOW`` of 512 acts as 511 for them. The frame table holds 512
+entries, one more than can be outstanding, so an entry is written again only
+after its own frame has been freed. ``REPLAY_TIMEOUT`` must still exceed the
+loop, the longest frame and the peer's wait, 439 + 72 + 73 = 584 cycles at the
+longest full-rate loop, and the reset value of 1,024 covers it.
+
+The tables below give the best schedule of `Best schedule`_ for 512 rows, at
+the testbench's loop and at the longest loop at which 9,216-byte frames run at
+full rate one way. They were generated by
+``python3 scripts/replay_bound.py --rows 512 --loops 253,439``.
+
+.. list-table:: Best rate with 512 rows at a 253-cycle loop, generated by scripts/replay_bound.py --rows 512 --loops 253,439
+   :header-rows: 1
+
+   * - Frame bytes
+     - Rows
+     - One way, PCS / MAC
+     - Both ways, PCS / MAC
+     - Mean wait both ways
+   * - 64
+     - 1
+     - 100.0% / 100.0%
+     - 100.0% / 100.0%
+     - 0.0
+   * - 64 to 247
+     - 1 to 2
+     - 100.0% / 99.6%
+     - 100.0% / 99.6%
+     - 0.4
+   * - 1,518
+     - 12
+     - 100.0% / 100.0%
+     - 100.0% / 100.0%
+     - 7.0
+   * - 9,216
+     - 73
+     - 100.0% / 100.0%
+     - 100.0% / 100.0%
+     - 21.0
+   * - 1,518 to 9,216
+     - 12 to 73
+     - 100.0% / 100.0%
+     - 100.0% / 100.0%
+     - 24.4
+   * - 64 to 9,216
+     - 1 to 73
+     - 100.0% / 100.0%
+     - 100.0% / 100.0%
+     - 23.9
+
+.. list-table:: Best rate with 512 rows at a 439-cycle loop, generated by scripts/replay_bound.py --rows 512 --loops 253,439
+   :header-rows: 1
+
+   * - Frame bytes
+     - Rows
+     - One way, PCS / MAC
+     - Both ways, PCS / MAC
+     - Mean wait both ways
+   * - 64
+     - 1
+     - 100.0% / 100.0%
+     - 100.0% / 100.0%
+     - 0.0
+   * - 64 to 247
+     - 1 to 2
+     - 100.0% / 99.6%
+     - 100.0% / 99.6%
+     - 0.4
+   * - 1,518
+     - 12
+     - 100.0% / 100.0%
+     - 100.0% / 100.0%
+     - 7.0
+   * - 9,216
+     - 73
+     - 100.0% / 100.0%
+     - 94.8% / 94.8%
+     - 29.0
+   * - 1,518 to 9,216
+     - 12 to 73
+     - 100.0% / 100.0%
+     - 94.9% / 94.9%
+     - 23.3
+   * - 64 to 9,216
+     - 1 to 73
+     - 100.0% / 100.0%
+     - 95.0% / 95.0%
+     - 22.4
+
+One way, every mix runs at full rate at both loops. Both ways, the peer's wait
+for the end of its own frame lengthens the loop by up to 72 cycles, so at 439
+cycles long frames fall to about 95%, and at 253 cycles they stay at full rate.
+The MAC rate of 99.6% for frames of 64 to 247 bytes is the spill beats'.
+
+Memories of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Organisation
+   * - replay buffer
+     - ``fakeram_256x128``, 16.72 x 84 um
+     - 16
+     - two banks of 8, bank = row bit 8, SRAM k of each bank holds lanes 2k
+       and 2k+1, bank 0 with the released instance names
+   * - frame table
+     - ``fakeram7_256x32``, 8.36 x 42 um
+     - 1
+     - two frames per word, addressed by sequence number bits 8:1, each with
+       its 9-bit end row and 4-bit terminate lane in 13 bits
+
+The SRAMs take 16 x 16.72 x 84 + 8.36 x 42 = 22,823 um2. The standard cells
+of the scan netlist are estimated from the first estimate of ``tarazed_llr``
+(8,600 um2) with 134 um2 of bank multiplexers (1,024 AO22x1), about 80 um2 of
+buffers that carry the write data and address on to the second row (a BUFx2
+for each of its 1,104 inputs), and about 20 um2 for the wider pointers and
+counts, about 8,850 um2 in all. The SRAM inputs number 2,250 (16 x 138 and
+42 on the frame table), against 1,146 before.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core keeps the shape and starting utilization of `Floorplan`_. The layout
+settings set the outline that the first synthesis of the derivative gives, and
+it is frozen at the derivative's RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Value
+   * - core area, (8,850 + 22,823) um2 / 0.46
+     - 68,850 um2
+   * - core width, square root of 68,850 / 1.25
+     - about 234.7 um
+   * - core height, 1.25 x width
+     - about 293.4 um (1,087 rows of 0.27 um)
+   * - lower SRAM row, 8 x 16.72 um and four 10 um channels
+     - 173.8 um
+   * - upper SRAM row with the frame table, 173.8 + 8.36 um
+     - 182.2 um
+   * - SRAM block height, two rows of 84 um with their halos
+     - about 170 um
+   * - strips beside the block, west and east of the upper row
+     - 30 um and about 22 um (31 um east of the lower row)
+   * - height above the block for the TX band, the RX band and the CSR block
+     - about 124 um
+
+The SRAMs form one block of two rows along the south edge: bank 0 in the
+lower row and bank 1 directly above it, so that each column holds the same
+lanes in both banks. Each row keeps the released pairs that face each other
+across a pin channel of 10 um, and the channels run through both rows. The
+bank multiplexers sit at the north end of each channel. The frame table ends
+the upper row at its east end, beside the scheduler, with its pins toward the
+east strip. The strips hold the port ranks of the pins at the heights of the
+block.
+
+The wires between the block and the TX band need these tracks:
+
+* Over the upper row, M6 is the only horizontal signal layer. Its 84 um height
+  offers 1,312 tracks, and the M6 straps take about 90 of them. The
+  multiplexed read data of the two western pairs, 512 bits, runs east over it
+  and takes 42% of the rest.
+* The lower row's wires climb through the channel and over the upper row on M5
+  and M7, which the SRAMs leave free. A pair with its channel is 43.4 um wide
+  and offers 905 M5 and 679 M7 tracks. About 780 wires cross the top of each
+  pair: 256 write bits, 256 read bits from each bank and about 12 address and
+  enable lines. The SRAM grid's M5 straps take about 29% of M5 over the SRAMs
+  and the M7 straps about 12% of M7, which leaves about 1,290 tracks, and the
+  channel adds about 280 on M3, so the wires take about half.
+* Only the two eastern pairs' read data enters the TX band. Its east end then
+  carries the 1,041 wires of the T2 to T3 beat and 512 read bits, 1,553 wires
+  that take two thirds of the M4 and M6 tracks of a 65 um band. Taking all four
+  pairs' data north would need 2,065 wires and a band of about 86 um, which
+  the 124 um above the block cannot hold beside an RX band of at least 44 um
+  (1,055 wires on two thirds of its tracks).
+
+The TX band is about 72 um tall and lies directly above the block, where the
+1,553 wires take 59% of its M4 and M6 tracks. The RX band and the CSR block
+take the remaining 52 um along the north side, where the RX beat takes 56%.
+Pins keep the released sides, layers and lane order, spread over the longer
+edges: 2,091 pins on 294 um put a pin every 141 nm and each layer a pin every
+281 nm, one in 5.9 M4 tracks and one in 4.4 M6 tracks.
+
+Power grid of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps the layers, widths and pitches of `Power grid`_. Every M9 strap
+is a supply pin, so the grid is fed within 10 um of every point, and the drop
+depends on the local current density, not on the size of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load at TT (0.7 V)
+     - Derivation
+     - Power and current
+   * - one replay SRAM
+     - 5 mW fixed and about 3.1 mW of Liberty power (28.1 mW over nine SRAMs
+       in release 1.3's workload run, whose SRAM clocks are not gated)
+     - 8.1 mW, 11.6 mA
+   * - all 17 SRAMs
+     - 81.5 mW fixed and about 53 mW of Liberty power
+     - about 135 mW, 192 mA
+   * - standard cells
+     - release 1.3's 33.3 mW and the bank multiplexers and write buffers
+     - about 35 mW, 50 mA
+   * - block
+     -
+     - about 170 mW, 243 mA on each net
+
+Over the SRAM block the density is that of the released SRAM row, 8.1 mW on
+1,404 um2, or 8.2 uA per um2 on each net, so the grid sized for the released
+row also serves 80 mW of SRAMs in two rows. With the flow's wire resistances
+(M8 taken with M7's, which is higher), the worst point between straps over an
+SRAM drops by the amounts below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Strap and feed spacing
+     - Current along the strap
+     - Drop (mV)
+   * - M5
+     - 0.12 um at 1.35 um, fed by M6 every 10.8 um
+     - 11 uA per um
+     - 0.6
+   * - M6
+     - 0.288 um at 10.8 um, fed by M7 every 10.8 um
+     - 89 uA per um
+     - 1.7
+   * - M7
+     - 0.544 um at 10.8 um, fed by M8 every 20 um
+     - 89 uA per um
+     - 3.3
+   * - M8
+     - 1.6 um at 20 um, fed by the M9 pins every 20 um
+     - 164 uA per um
+     - 2.1
+   * - total
+     -
+     -
+     - about 7.7 (1.1%)
+
+This estimate leaves out the vias and the SRAMs' own M4 stripes, and it rests
+on the typical-only SRAM model. It stays under the 2% (14 mV) limit. In run 004
+the worst VDD point was a clock buffer at the bottom of the TX band (1.48%),
+where the density does not change, and the worst VSS point the frame table
+(1.04%), which keeps its own current and straps. The released layouts read
+1.50%. The chip grid's drop to the M9 pins comes on top, as before.
+
+Clock tree of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The limits are those of `Clock tree`_: skew of at most 80 ps in each domain at
+SS, insertion delay of at most 350 ps, ``core_clk`` and ``cfg_clk`` within
+50 ps of each other, and the SRAM clock pins 40 to 60 ps before the registers
+that drive their inputs. The clocks still enter at the middle of the north
+edge. Release 1.3's tree reached its farthest register, about 243 um from the
+clock pins, in 265 ps at SS, and its SRAM clock pins, about 228 um away, 45 to
+50 ps earlier. The estimates below add the clock-tree estimate's 0.55 ps for
+each um that a sink lies farther.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sink
+     - Distance from the clock pins
+     - Insertion at SS, estimate
+   * - port register at the south end of the west strip
+     - about 394 um
+     - about 350 ps
+   * - port register 50 um above the south edge
+     - about 345 um
+     - about 322 ps
+   * - clock pin of the farthest SRAM in the lower row
+     - about 280 um (210 um south, 70 um west)
+     - about 245 ps
+   * - clock pin of an SRAM in the upper row
+     - about 190 um
+     - about 195 ps
+
+The port ranks at the south ends of the strips are the farthest sinks, and at
+the release's rate they reach the 350 ps limit. The register tree therefore
+runs its trunk down each strip, and if the first layout reads more than
+340 ps at SS, the lowest lane windows start higher on the edge until the
+farthest port register lies within about 360 um of the clock pins.
+
+The 17 SRAM clock pins take a branch of their own from the root: a trunk south
+through the TX band to the top of the block, a spine along it, and in each
+channel one tap for the two upper SRAMs and one for the two lower ones, with
+the frame table fed from the east end of the spine. The SRAM clock pins sit at
+the top of each macro, so the lower row's pins are 84 um farther than the
+upper row's. Delay cells at each tap bring every SRAM pin to the same target,
+40 to 60 ps before the register sinks, which the registers' balance within
+20 ps keeps inside the 80 ps skew limit. The ``cfg_clk`` tree still drives only
+``csr_axil`` under the north pins, and the delay cells at its root grow by as
+much as the ``core_clk`` tree, 60 to 85 ps.
+
+Budgets of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every budget of `Budgets`_ holds. The hold-fix cells may take 8% of about
+8,850 um2, 708 um2. The SRAM inputs, 2,250 in place of 1,146, get an allowance
+of 100 um2 instead of 50, and the other causes keep theirs, which leaves a
+reserve of 73 um2. The locked limits add goals on the workload run's rates:
+``tx_throughput_long_pct`` at least 100 one way, and
+``twoway_tx_throughput_pct``, ``twoway_long_tx_throughput_pct`` and
+``twoway_mix_tx_throughput_pct`` at least 99 both ways, where the ACK frames
+that the peer's traffic calls for take PCS cycles that the figures leave out.
 
 .. include:: plan_tx.rst
 

@@ -93,8 +93,9 @@ Counters and the clear toggle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each counter adds its event input to its value at every ``core_clk`` edge and
-wraps at 2\ :sup:`32`. Each has its own clock gate, enabled by a nonzero event,
-a clear or the reset, so an idle counter does not toggle.
+wraps at 2\ :sup:`32` (the 512-row derivative saturates, see
+`Control registers of the derivative`_). Each has its own clock gate, enabled
+by a nonzero event, a clear or the reset, so an idle counter does not toggle.
 
 .. list-table::
    :header-rows: 1
@@ -287,3 +288,41 @@ still high at the first edge after the pin falls is therefore still taken
 inside, although the manager sees no handshake. AXI requires the manager to
 drive its valids low during the reset, so a compliant manager cannot cause
 this.
+
+Control registers of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``TARAZED_LLR_512`` defined, ``csr_axil`` returns ``ID`` 0x4C4C5301 and
+the row-dependent settings and status take one bit more. The units, their
+clocks and their crossings are otherwise as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``tarazed_llr``
+     - ``tarazed_llr_512``
+   * - ``RETRY_WINDOW`` stored bits and port
+     - 8:0, ``cfg_retry_window[8:0]``
+     - 9:0, ``cfg_retry_window[9:0]``
+   * - ``RETRY_WINDOW`` in the core
+     - 0 as 1, 257 to 511 as 256
+     - 0 as 1, 513 to 1,023 as 512
+   * - ``RETRY_WINDOW`` reset
+     - 256
+     - 512
+   * - ``status_rows_in_use``, ``status_outstanding``
+     - 9 bits each, ``STATUS`` bits 16:8 and 28:20
+     - 10 bits each, ``STATUS`` bits 17:8 and 29:20
+   * - paths between the clocks
+     - 39 clamped bits and 20 status bits
+     - 40 clamped bits and 22 status bits
+   * - counters
+     - wrap at 2\ :sup:`32`
+     - stop at 0xFFFFFFFF
+
+Each counter of the derivative forms its sum with one bit more. When that bit
+is set, the counter loads 0xFFFFFFFF in place of the sum, so an increment of
+up to 4,096 that would pass the top stops there. The clear acts before the
+sum, as above, so a write clears a saturated counter and an event at the
+clearing edge still counts after it.

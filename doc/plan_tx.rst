@@ -192,15 +192,16 @@ T3 never starts a frame from T2 with a beat that has no ``sop``, so the
 continuing beats wait in T1 and T2 until the first rows have been sent.
 
 A MAC frame longer than ``MAX_FRAME_BYTES`` can abort again after it resumes.
-A frame of more than 255 rows can never resume, so the MAC must keep to
-``MAX_FRAME_BYTES``.
+A frame of more than 255 rows (511 in the 512-row derivative) can never
+resume, so the MAC must keep to ``MAX_FRAME_BYTES``.
 
 Replay buffer and its port
 --------------------------
 
-The replay buffer is eight 256 x 128 SRAMs. SRAM k holds lanes 2k and 2k + 1
-of each row. The port is shared between the T1 writes and the scheduler's
-reads, with no combinational path between the two:
+The replay buffer is eight 256 x 128 SRAMs (sixteen in two banks in the
+512-row derivative, see `Replay buffer of the derivative`_). SRAM k holds
+lanes 2k and 2k + 1 of each row. The port is shared between the T1 writes and
+the scheduler's reads, with no combinational path between the two:
 
 * The scheduler raises ``read_reserved`` (a register) while it has rows to
   read and T3 is not sending a new frame. T1 writes only while
@@ -607,7 +608,96 @@ Signals between the TX units, all on ``core_clk``. A pulse lasts one cycle.
      - pulse from R3: a RESTART request, or an answer that is taken, with its
        aux
 
+In the 512-row derivative every row number in these tables (``frame_start_row``,
+``write_row``, ``prefix_start_row``) is 9 bits, every count of rows or frames
+(``frame_rows``, ``prefix_rows``, ``outstanding``, ``rows_in_use``,
+``frames_freed``) is 10 bits, and ``holding_entry`` is 13 bits.
+
 The event pulses come from the unit that sees the event: ``event_abort`` from
 the sequencer, ``event_nak_received`` and ``event_timeout`` from the
 scheduler, ``event_nak_sent`` and ``event_frame_replayed`` (counted when a
 resent frame's first row is sent) from the merge.
+
+TX of the 512-row derivative
+----------------------------
+
+With ``TARAZED_LLR_512`` defined, the package sets 9 row bits and 512 rows,
+and every row number, row count and frame count follows from them. The TX
+units, their ranks and their rules are otherwise those described above.
+
+Rows and admission
+~~~~~~~~~~~~~~~~~~
+
+A row counts as free when ``rows_in_use`` is below 512 or rows are released at
+the edge. A frame starts only while two rows are free: ``rows_in_use`` is
+below 511, or it is 511 and rows are released at the edge. T0 compares its
+count with a 10-bit window of 1 to 512. One-row frames hold at most 511 rows,
+and T0 counts the start beat that it holds as the 512th frame, so the window
+at its reset value never holds back a frame that the rows would admit.
+
+Frame table of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table keeps its macro, its word address ``seq[8:1]`` and its two frames
+per word. Each entry grows to 13 bits for the 9-bit end row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 8:0
+     - end row of the even frame
+   * - 12:9
+     - terminate lane of the even frame (0 for a spill beat)
+   * - 21:13
+     - end row of the odd frame
+   * - 25:22
+     - terminate lane of the odd frame
+   * - 31:26
+     - unused, written 0 and never read
+
+At most 511 frames are outstanding, one fewer than the table holds, so the
+frame that writes an entry again is admitted only after the entry's own frame
+has been freed. A free reads the entry of an outstanding frame. A resend
+fetches from the oldest frame outstanding when it starts, and while it runs
+T1 writes only the rest of a new frame that T3 had started before it. No entry
+that a free or a fetch reads has therefore been written again.
+
+Replay buffer of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The buffer is sixteen 256 x 128 SRAMs in two banks of eight. Row bit 8 selects
+the bank and bits 7:0 the SRAM address, and SRAM k of each bank holds lanes 2k
+and 2k + 1. Bank 0 keeps the instance names of the released buffer.
+
+A T1 write drives the same data and address to both banks and enables only
+the eight SRAMs of the bank that row bit 8 selects. A resend read enables the
+bank of its row in the same way. Because T1 writes only while
+``read_reserved`` is low and the scheduler reads only while it is high, the
+registered ``read_reserved`` chooses between the write and the read row and
+drives the write enables of both banks, which keeps the late T1 write decision
+off the address and enable pins of 16 SRAMs. The bank bit of the read is registered at the
+edge at which the SRAMs take the address, and in the next cycle it selects,
+for each of the 1,024 bits, a 2:1 multiplexer after the two SRAM outputs. No
+register follows the multiplexer, so the read data reaches T3 in the cycle
+after the read as before, and T3's two-entry skid register and the
+scheduler's read credit are unchanged. T3 takes the data only in the cycle
+after a read, while the bank register still holds that read's bank, so the
+unknown output of the bank that was not read never reaches it.
+
+Each cycle makes at most one access to the buffer, and the port rules of
+`Replay buffer and its port`_ apply to the two banks as to one port.
+
+ACK loop of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's share of the loop is 7 cycles, as above. For full rate with the
+PCS always ready the loop of every row must fit in 512 cycles less the cycles
+that the frame's later rows are written after its first, and the two-row start
+takes one cycle more, so frames of n rows need a loop of at most 512 - n
+cycles. A peer that takes at most 512 - 73 - 7 = 432 cycles from the PCS
+transfer of a frame's last beat to the ``fec_rx`` transfer of its ACK
+therefore closes a loop at which 9,216-byte frames run at full rate. The
+testbench's peer takes 246 cycles, and every frame length runs at full rate
+one way and both ways.
