@@ -11,7 +11,10 @@ review of the plan with the ACK taken at R1 and the two-row start. The fixes
 are part of the Interface specification and the Design plan. Later changes of the architecture
 are reviewed the same way, and their rows are added to the table. Row E1 is a
 fault of the released scan shift constraints, found after release 1.1, and row
-E2 the over-fix of the released hold repair, found after release 1.2.
+E2 the over-fix of the released hold repair, found after release 1.2. Rows V1
+to V4 come from the review of the plan of the 512-row derivative,
+``tarazed_llr_512``. Their checks run on the derivative's testbench and
+layout, and ``runs/`` records them.
 
 Every testbench run in the table passes on the RTL of commit f51639d, the
 models pass (``make model``), and the flow runs are those of ``runs/``. The
@@ -346,6 +349,49 @@ reset alone.
      - run 025 (the stage, its sign-off configuration), run 026 (the table
        and a trial layout in the variant), run 027 (the first layout of
        release 1.3, withdrawn), run 028 (release 1.3)
+   * - V1
+     - With the multiplexed read data of all four pairs taken north, the east
+       end of the TX band carries the 1,041 wires of the T2 to T3 beat and
+       1,024 read bits. These 2,065 wires take 87% of the M4 and M6 tracks of
+       a 65 um band, and at the released two thirds the band needs about
+       86 um. With an RX band of at least 44 um that exceeds the 124 um that
+       the outline leaves above the SRAM block.
+     - serious
+     - As in the released floorplan, the multiplexed read data of the two
+       western pairs runs east on M6 over the upper SRAM row (512 of its 1,312
+       tracks), and only the eastern pairs' data enters the TX band.
+     - the floorplan check on the derivative's layout, and the global route of
+       that layout
+   * - V2
+     - The plan kept the two-row start but gave the bound of a one-row start,
+       L + n - 1 <= 512. Frames of 73 rows at L = 440 then wait a cycle in
+       one start of seven (99.8%), and 512 frames of one row can never be
+       outstanding at once.
+     - minor
+     - The bound is L + n <= 512, which holds up to L = 439 cycles (413 ns)
+       for 73-row frames. The Interface specification states that a
+       ``RETRY_WINDOW`` of 512 acts as 511 for frames of one row.
+     - the derivative's testbench runs with ``RETRY_WINDOW`` at 1 and 512 and
+       its workload run; ``scripts/replay_bound.py --rows 512``
+   * - V3
+     - Building each release from its own commit cannot meet a rebuild of
+       every level from one clean checkout. That checkout holds the changed
+       RTL, so a released layout's DEF checksum would be checked against
+       another design.
+     - minor
+     - Both blocks build from one commit, the derivative chosen by a define,
+       and the released RTL synthesizes to the same netlist as before.
+     - CI's comparison of the synthesized netlists of releases 1.0 and 1.1
+       with their recorded checksums; the rebuild of the released layouts
+       against their recorded DEF checksums (``make signoff``)
+   * - V4
+     - The block width left out the frame table. The upper SRAM row with the
+       table is 182 um wide, so the strip beside it at the east edge is about
+       22 um, not 30 um.
+     - minor
+     - The plan gives the strips with the frame table: 30 um west, about
+       22 um east of the upper row and 31 um east of the lower row.
+     - the floorplan check on the derivative's layout
 
 The review of the plan with the ACK at R1 and the two-row start (rows D1 to D5)
 also found sound, among others: an ACK taken at R1 rests on the same trusted
@@ -377,3 +423,31 @@ The review also found these points tight but sound. They are checked as listed.
      - ``+test=loss``
    * - a resend behind a half-sent frame
      - ``+test=backpressure``
+
+The review of the 512-row derivative also found sound: the outline at 46%
+starting utilization (235 x 294 um core), the frame table's entries and
+indexing for 512 frames, the pointer and count widths, 12-bit sequence numbers
+against a window of 512 frames, the bank bit captured with the address across
+rows 255 to 256 and 511 to 0, one access per cycle on one port per bank, the
+vertical tracks over each SRAM pair, the pin counts on 294 um edges, and the
+reachability of the rate goals of 100 one way and 99 both ways. It noted four
+points that the plan had not derived and that were not shown to fail. The
+Design plan, section 512-row derivative, now derives them, and they are
+checked as listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Checked by
+   * - ``pcs_tx_ready`` reaches T3's clock gates over an edge 26% longer
+       (10 to 30 ps to spare at SS in the released plan)
+     - slack at SS on the derivative's layout
+   * - insertion delay to the lower row's SRAM clock pins, 210 um from the
+       north edge, and to the port registers at the south ends of the strips
+     - clock tree measurement at SS on the derivative's layout
+   * - static IR drop with 80 mW of SRAMs
+     - sign-off's IR check on the derivative's layout
+   * - skew with 17 SRAM clock pins in two rows (a new layout of the released
+       netlist read 83.4 ps)
+     - clock tree measurement at SS on the derivative's layout
