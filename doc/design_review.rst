@@ -432,8 +432,8 @@ rows 255 to 256 and 511 to 0, one access per cycle on one port per bank, the
 vertical tracks over each SRAM pair, the pin counts on 294 um edges, and the
 reachability of the rate goals of 100 one way and 99 both ways. It noted four
 points that the plan had not derived and that were not shown to fail. The
-Design plan, section 512-row derivative, now derives them, and they are
-checked as listed.
+Design plan, section 512-row derivative, now estimates the first three and
+gives the SRAM clock branch for the fourth, and they are checked as listed.
 
 .. list-table::
    :header-rows: 1
