@@ -371,8 +371,9 @@ reset alone.
      - The bound is L + n <= 512, which holds up to L = 439 cycles (413 ns)
        for 73-row frames. The Interface specification states that a
        ``RETRY_WINDOW`` of 512 acts as 511 for frames of one row.
-     - the derivative's testbench runs with ``RETRY_WINDOW`` at 1 and 512 and
-       its workload run; ``scripts/replay_bound.py --rows 512``
+     - the derivative's testbench: ``+test=ring`` (``RETRY_WINDOW`` at 512
+       with one-row frames, and at 1) and ``+test=workload``;
+       ``scripts/replay_bound.py --rows 512``
    * - V3
      - Building each release from its own commit cannot meet a rebuild of
        every level from one clean checkout. That checkout holds the changed
