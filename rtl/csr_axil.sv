@@ -4,56 +4,55 @@ module csr_axil
   import tarazed_llr_pkg::*;
 (
   // clock and resets
-  input  logic              cfg_clk,
-  input  logic              cfg_reset_n,
-  input  logic              cfg_rst_pin_n,
-  input  logic              scan_en,
+  input  logic                  cfg_clk,
+  input  logic                  cfg_reset_n,
+  input  logic                  cfg_rst_pin_n,
+  input  logic                  scan_en,
 
   // AXI4-Lite
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [11:0]       s_axil_awaddr,
-  input  logic [2:0]        s_axil_awprot,
+  input  logic [11:0]           s_axil_awaddr,
+  input  logic [2:0]            s_axil_awprot,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic              s_axil_awvalid,
-  output logic              s_axil_awready,
+  input  logic                  s_axil_awvalid,
+  output logic                  s_axil_awready,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0]       s_axil_wdata,
+  input  logic [31:0]           s_axil_wdata,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [3:0]        s_axil_wstrb,
-  input  logic              s_axil_wvalid,
-  output logic              s_axil_wready,
-  output logic [1:0]        s_axil_bresp,
-  output logic              s_axil_bvalid,
-  input  logic              s_axil_bready,
+  input  logic [3:0]            s_axil_wstrb,
+  input  logic                  s_axil_wvalid,
+  output logic                  s_axil_wready,
+  output logic [1:0]            s_axil_bresp,
+  output logic                  s_axil_bvalid,
+  input  logic                  s_axil_bready,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [11:0]       s_axil_araddr,
-  input  logic [2:0]        s_axil_arprot,
+  input  logic [11:0]           s_axil_araddr,
+  input  logic [2:0]            s_axil_arprot,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic              s_axil_arvalid,
-  output logic              s_axil_arready,
-  output logic [31:0]       s_axil_rdata,
-  output logic [1:0]        s_axil_rresp,
-  output logic              s_axil_rvalid,
-  input  logic              s_axil_rready,
+  input  logic                  s_axil_arvalid,
+  output logic                  s_axil_arready,
+  output logic [31:0]           s_axil_rdata,
+  output logic [1:0]            s_axil_rresp,
+  output logic                  s_axil_rvalid,
+  input  logic                  s_axil_rready,
 
   // settings to the core
-  output logic [8:0]        cfg_retry_window,
-  output logic [15:0]       cfg_replay_timeout,
-  output logic [13:0]       cfg_max_frame_bytes,
+  output logic [COUNT_BITS-1:0] cfg_retry_window,
+  output logic [15:0]           cfg_replay_timeout,
+  output logic [13:0]           cfg_max_frame_bytes,
 
   // status from the core
-  input  logic              status_live,
-  input  logic              status_synced,
-  input  logic [8:0]        status_rows_in_use,
-  input  logic [8:0]        status_outstanding,
+  input  logic                  status_live,
+  input  logic                  status_synced,
+  input  logic [COUNT_BITS-1:0] status_rows_in_use,
+  input  logic [COUNT_BITS-1:0] status_outstanding,
 
   // event counters
-  input  logic [9:0][31:0]  counter_values,
-  output logic [9:0]        clear_toggle
+  input  logic [9:0][31:0]      counter_values,
+  output logic [9:0]            clear_toggle
 );
 
   localparam int COUNTERS = 10;
-  localparam logic [31:0] IDENTITY = 32'h4C4C_5201;
 
   // word addresses
   localparam logic [9:0] WORD_ID = 10'h000;
@@ -65,8 +64,8 @@ module csr_axil
   localparam logic [9:0] WORD_LAST_COUNTER = WORD_FIRST_COUNTER + 10'(COUNTERS - 1);
 
   // legal ranges
-  localparam logic [8:0] RETRY_WINDOW_MIN = 9'd1;
-  localparam logic [8:0] RETRY_WINDOW_MAX = 9'd256;
+  localparam logic [COUNT_BITS-1:0] RETRY_WINDOW_MIN = COUNT_BITS'(1);
+  localparam logic [COUNT_BITS-1:0] RETRY_WINDOW_MAX = COUNT_BITS'(ROWS);
   localparam logic [15:0] REPLAY_TIMEOUT_MIN = 16'd16;
   localparam logic [13:0] MAX_FRAME_BYTES_MIN = 14'd64;
   localparam logic [13:0] MAX_FRAME_BYTES_MAX = 14'd9216;
@@ -88,13 +87,13 @@ module csr_axil
   logic [31:0] read_data;
   logic [31:0] read_value;
   logic [31:0] status_word;
-  logic [8:0] retry_window_written;
+  logic [COUNT_BITS-1:0] retry_window_written;
   logic [15:0] replay_timeout_written;
   logic [13:0] max_frame_bytes_written;
-  logic [8:0] retry_window_next;
+  logic [COUNT_BITS-1:0] retry_window_next;
   logic [15:0] replay_timeout_next;
   logic [13:0] max_frame_bytes_next;
-  logic [8:0] retry_window;
+  logic [COUNT_BITS-1:0] retry_window;
   logic [15:0] replay_timeout;
   logic [13:0] max_frame_bytes;
   logic [COUNTERS-1:0] clear_select;
@@ -131,7 +130,8 @@ module csr_axil
 
   // merge the written bytes into each setting
   assign retry_window_written[7:0] = s_axil_wstrb[0] ? s_axil_wdata[7:0] : retry_window[7:0];
-  assign retry_window_written[8] = s_axil_wstrb[1] ? s_axil_wdata[8] : retry_window[8];
+  assign retry_window_written[COUNT_BITS-1:8] = s_axil_wstrb[1] ? s_axil_wdata[COUNT_BITS-1:8] :
+                                                                   retry_window[COUNT_BITS-1:8];
   assign replay_timeout_written[7:0] = s_axil_wstrb[0] ? s_axil_wdata[7:0] : replay_timeout[7:0];
   assign replay_timeout_written[15:8] = s_axil_wstrb[1] ? s_axil_wdata[15:8] : replay_timeout[15:8];
   assign max_frame_bytes_written[7:0] = s_axil_wstrb[0] ? s_axil_wdata[7:0] : max_frame_bytes[7:0];
@@ -219,8 +219,8 @@ module csr_axil
     status_word = '0;
     status_word[0] = status_live;
     status_word[1] = status_synced;
-    status_word[16:8] = status_rows_in_use;
-    status_word[28:20] = status_outstanding;
+    status_word[8 +: COUNT_BITS] = status_rows_in_use;
+    status_word[20 +: COUNT_BITS] = status_outstanding;
   end
 
   // select the read value

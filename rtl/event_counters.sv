@@ -1,6 +1,8 @@
 // Event counters
 
-module event_counters (
+module event_counters
+  import tarazed_llr_pkg::*;
+(
   // clock and resets
   input  logic              core_clk,
   input  logic              reset_n,
@@ -57,6 +59,7 @@ module event_counters (
     logic load;
     logic counter_clk;
     logic [31:0] count;
+    logic [32:0] sum;
 
     // gate the counter clock
     assign load = ~reset_n | clear[index] | (|increment[index]);
@@ -69,11 +72,15 @@ module event_counters (
     );
 
     // An event at the clearing edge starts the count again from its own increment, so none is lost.
+    assign sum = {1'b0, clear[index] ? 32'd0 : count} + 33'(increment[index]);
+
+    // Where counters saturate, a count that would pass 2^32 - 1 stops there, until a write or the reset
+    // clears it. Elsewhere it wraps.
     always_ff @(posedge counter_clk) begin
       if (!reset_n) begin
         count <= '0;
       end else if (load) begin
-        count <= (clear[index] ? 32'd0 : count) + 32'(increment[index]);
+        count <= (SATURATING_COUNTERS && sum[32]) ? '1 : sum[31:0];
       end
     end
 

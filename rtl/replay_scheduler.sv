@@ -1,182 +1,184 @@
 // Replay scheduler
 
-module replay_scheduler (
-  input  logic        core_clk,
-  input  logic        reset_n,
-  input  logic        cfg_reset_n,
+module replay_scheduler
+  import tarazed_llr_pkg::*;
+(
+  input  logic                    core_clk,
+  input  logic                    reset_n,
+  input  logic                    cfg_reset_n,
 
-  input  logic [15:0] cfg_replay_timeout,
+  input  logic [15:0]             cfg_replay_timeout,
 
   // peer messages from the receiver
-  input  logic        peer_ack_valid,
-  input  logic [11:0] peer_ack_seq,
-  input  logic        peer_nak_valid,
-  input  logic [11:0] peer_nak_first,
-  input  logic        peer_restart_valid,
-  input  logic        peer_restart_request,
-  input  logic [11:0] peer_restart_tag,
+  input  logic                    peer_ack_valid,
+  input  logic [11:0]             peer_ack_seq,
+  input  logic                    peer_nak_valid,
+  input  logic [11:0]             peer_nak_first,
+  input  logic                    peer_restart_valid,
+  input  logic                    peer_restart_request,
+  input  logic [11:0]             peer_restart_tag,
 
   // the answer that the receiver may take
-  output logic        restart_open,
-  output logic [11:0] restart_tag,
+  output logic                    restart_open,
+  output logic [11:0]             restart_tag,
 
   // sequencer
-  input  logic        frame_admit,
-  input  logic        replay_write,
-  input  logic        in_frame,
-  input  logic [11:0] frame_seq,
-  input  logic [11:0] next_seq,
-  input  logic        table_write,
-  input  logic        holding_valid,
-  input  logic [11:0] holding_seq,
-  input  logic [11:0] holding_entry,
-  input  logic        prefix_request,
-  input  logic [7:0]  prefix_start_row,
-  input  logic [8:0]  prefix_rows,
-  output logic        link_live,
-  output logic [8:0]  outstanding,
-  output logic [8:0]  rows_in_use,
-  output logic        read_reserved,
+  input  logic                    frame_admit,
+  input  logic                    replay_write,
+  input  logic                    in_frame,
+  input  logic [11:0]             frame_seq,
+  input  logic [11:0]             next_seq,
+  input  logic                    table_write,
+  input  logic                    holding_valid,
+  input  logic [11:0]             holding_seq,
+  input  logic [ENTRY_BITS-1:0]   holding_entry,
+  input  logic                    prefix_request,
+  input  logic [ROW_BITS-1:0]     prefix_start_row,
+  input  logic [COUNT_BITS-1:0]   prefix_rows,
+  output logic                    link_live,
+  output logic [COUNT_BITS-1:0]   outstanding,
+  output logic [COUNT_BITS-1:0]   rows_in_use,
+  output logic                    read_reserved,
 
   // frees at this edge, to the port register and the sequencer
-  output logic [8:0]  frames_freed,
-  output logic        rows_released,
+  output logic [COUNT_BITS-1:0]   frames_freed,
+  output logic                    rows_released,
 
   // merge
-  input  logic        replay_take,
-  input  logic        mid_new_frame,
-  input  logic        mid_new_frame_next,
-  input  logic [11:0] sent_next_seq,
-  input  logic        new_end_taken,
-  input  logic        restart_request_sent,
-  output logic        resend_active,
-  output logic        send_restart_request,
-  output logic [11:0] restart_request_tag,
-  output logic        send_restart_answer,
-  output logic [11:0] restart_answer_seq,
-  output logic [11:0] restart_answer_tag,
-  output logic        replay_valid,
-  output logic [15:0] replay_ctl,
-  output logic        replay_sop,
-  output logic        replay_eop,
-  output logic        replay_continue,
+  input  logic                    replay_take,
+  input  logic                    mid_new_frame,
+  input  logic                    mid_new_frame_next,
+  input  logic [11:0]             sent_next_seq,
+  input  logic                    new_end_taken,
+  input  logic                    restart_request_sent,
+  output logic                    resend_active,
+  output logic                    send_restart_request,
+  output logic [11:0]             restart_request_tag,
+  output logic                    send_restart_answer,
+  output logic [11:0]             restart_answer_seq,
+  output logic [11:0]             restart_answer_tag,
+  output logic                    replay_valid,
+  output logic [15:0]             replay_ctl,
+  output logic                    replay_sop,
+  output logic                    replay_eop,
+  output logic                    replay_continue,
 
   // replay buffer read
-  output logic        replay_read,
-  output logic [7:0]  replay_read_row,
+  output logic                    replay_read,
+  output logic [ROW_BITS-1:0]     replay_read_row,
 
   // frame table read
-  output logic        table_read,
-  output logic [7:0]  table_read_index,
-  input  logic [23:0] table_read_word,
+  output logic                    table_read,
+  output logic [7:0]              table_read_index,
+  input  logic [2*ENTRY_BITS-1:0] table_read_word,
 
-  output logic        event_nak_received,
-  output logic        event_timeout
+  output logic                    event_nak_received,
+  output logic                    event_timeout
 );
 
   // window of outstanding frames
-  logic [11:0] oldest_seq;
-  logic [7:0]  oldest_row;
-  logic [11:0] keep_seq;
+  logic [11:0]           oldest_seq;
+  logic [ROW_BITS-1:0]   oldest_row;
+  logic [11:0]           keep_seq;
 
   // link restart
-  logic        restart_ask;
-  logic        restart_reply;
-  logic        request_sent;
-  logic        request_out;
-  logic        cfg_reset_seen;
-  logic [15:0] restart_timer;
+  logic                  restart_ask;
+  logic                  restart_reply;
+  logic                  request_sent;
+  logic                  request_out;
+  logic                  cfg_reset_seen;
+  logic [15:0]           restart_timer;
 
   // peer ACK and NAK
-  logic [11:0] ack_offset;
-  logic [11:0] nak_offset;
-  logic        ack_ok;
-  logic        nak_ok;
-  logic        candidate_valid;
-  logic [11:0] candidate_seq;
-  logic [11:0] candidate_offset;
-  logic        candidate_newer;
+  logic [11:0]           ack_offset;
+  logic [11:0]           nak_offset;
+  logic                  ack_ok;
+  logic                  nak_ok;
+  logic                  candidate_valid;
+  logic [11:0]           candidate_seq;
+  logic [11:0]           candidate_offset;
+  logic                  candidate_newer;
 
   // freeing
-  logic        pending_valid;
-  logic [11:0] pending_seq;
-  logic [11:0] pending_offset;
-  logic        peer_present;
-  logic        free_ready;
-  logic        free_issue;
-  logic [11:0] issue_seq;
-  logic        issue_valid;
-  logic [11:0] oldest_seq_next;
-  logic        land_valid;
-  logic [11:0] land_seq;
-  logic [11:0] land_offset;
-  logic [8:0]  land_frames;
-  logic [7:0]  land_end_row;
+  logic                  pending_valid;
+  logic [11:0]           pending_seq;
+  logic [11:0]           pending_offset;
+  logic                  peer_present;
+  logic                  free_ready;
+  logic                  free_issue;
+  logic [11:0]           issue_seq;
+  logic                  issue_valid;
+  logic [11:0]           oldest_seq_next;
+  logic                  land_valid;
+  logic [11:0]           land_seq;
+  logic [11:0]           land_offset;
+  logic [COUNT_BITS-1:0] land_frames;
+  logic [ROW_BITS-1:0]   land_end_row;
 
   // rows go back to the sequencer only while no resend reads them
-  logic [7:0]  released_row;
-  logic        release_waiting;
-  logic        row_hold;
-  logic [7:0]  release_end_row;
-  logic [8:0]  release_count;
+  logic [ROW_BITS-1:0]   released_row;
+  logic                  release_waiting;
+  logic                  row_hold;
+  logic [ROW_BITS-1:0]   release_end_row;
+  logic [COUNT_BITS-1:0] release_count;
 
   // frame table reads
-  logic [8:0]  read_seq;
-  logic        read_bypass;
-  logic        read_half;
-  logic [11:0] bypass_entry;
-  logic [11:0] landed_entry;
+  logic [8:0]            read_seq;
+  logic                  read_bypass;
+  logic                  read_half;
+  logic [ENTRY_BITS-1:0] bypass_entry;
+  logic [ENTRY_BITS-1:0] landed_entry;
 
   // resend requests
-  logic        resend_requested;
-  logic [11:0] resend_from;
-  logic        from_reached;
-  logic        jump;
-  logic        flush;
-  logic [15:0] replay_timer;
-  logic        timer_run;
-  logic        timeout_fire;
+  logic                  resend_requested;
+  logic [11:0]           resend_from;
+  logic                  from_reached;
+  logic                  jump;
+  logic                  flush;
+  logic [15:0]           replay_timer;
+  logic                  timer_run;
+  logic                  timeout_fire;
 
   // frame fetch
-  logic        fetch_active;
-  logic [11:0] fetch_seq;
-  logic [11:0] fetch_distance;
-  logic        fetch_at_end;
-  logic        fetch_issue;
-  logic        fetch_inflight;
+  logic                  fetch_active;
+  logic [11:0]           fetch_seq;
+  logic [11:0]           fetch_distance;
+  logic                  fetch_at_end;
+  logic                  fetch_issue;
+  logic                  fetch_inflight;
 
   // frames fetched, in order
-  logic [1:0]  frame_count;
-  logic [11:0] frame_entries [3];
-  logic        frame_push;
-  logic        frame_pop;
-  logic [1:0]  push_index;
-  logic        head_valid;
-  logic [7:0]  head_end_row;
-  logic [3:0]  head_end_lane;
+  logic [1:0]            frame_count;
+  logic [ENTRY_BITS-1:0] frame_entries [3];
+  logic                  frame_push;
+  logic                  frame_pop;
+  logic [1:0]            push_index;
+  logic                  head_valid;
+  logic [ROW_BITS-1:0]   head_end_row;
+  logic [3:0]            head_end_lane;
 
   // row reads
-  logic [7:0]  read_row;
-  logic        read_mid;
-  logic        read_idle;
-  logic        can_read;
-  logic        read_issue;
-  logic        issue_sop;
-  logic        issue_eop;
-  logic        issue_continue;
-  logic [15:0] issue_ctl;
-  logic [1:0]  held;
-  logic        work;
+  logic [ROW_BITS-1:0]   read_row;
+  logic                  read_mid;
+  logic                  read_idle;
+  logic                  can_read;
+  logic                  read_issue;
+  logic                  issue_sop;
+  logic                  issue_eop;
+  logic                  issue_continue;
+  logic [15:0]           issue_ctl;
+  logic [1:0]            held;
+  logic                  work;
 
   // resend of an aborted frame's first rows
-  logic        prefix_pending;
-  logic [7:0]  prefix_row;
-  logic [8:0]  prefix_count;
-  logic        prefix_busy;
-  logic        prefix_first;
-  logic [8:0]  prefix_left;
-  logic        prefix_start;
-  logic        prefix_open;
+  logic                  prefix_pending;
+  logic [ROW_BITS-1:0]   prefix_row;
+  logic [COUNT_BITS-1:0] prefix_count;
+  logic                  prefix_busy;
+  logic                  prefix_first;
+  logic [COUNT_BITS-1:0] prefix_left;
+  logic                  prefix_start;
+  logic                  prefix_open;
 
   // frame being written, which a restart keeps
   assign keep_seq = in_frame ? frame_seq : next_seq;
@@ -191,8 +193,8 @@ module replay_scheduler (
   // accept ACK and NAK numbers of outstanding frames only
   assign ack_offset = peer_ack_seq - oldest_seq;
   assign nak_offset = peer_nak_first - oldest_seq;
-  assign ack_ok = link_live && peer_ack_valid && ({3'b000, outstanding} > ack_offset);
-  assign nak_ok = link_live && peer_nak_valid && ({3'b000, outstanding} > nak_offset);
+  assign ack_ok = link_live && peer_ack_valid && (12'(outstanding) > ack_offset);
+  assign nak_ok = link_live && peer_nak_valid && (12'(outstanding) > nak_offset);
 
   // A NAK frees the frames older than its first number, as an ACK of the one before would.
   assign candidate_valid = ack_ok || (nak_ok && (nak_offset != 12'd0));
@@ -223,18 +225,18 @@ module replay_scheduler (
 
   // pending half from the holding register
   assign landed_entry = read_bypass ? bypass_entry :
-                        read_half ? table_read_word[23:12] : table_read_word[11:0];
+                        read_half ? table_read_word[2*ENTRY_BITS-1:ENTRY_BITS] : table_read_word[ENTRY_BITS-1:0];
 
   // free frames up to the landed number, in the cycle after its entry is read
-  assign land_end_row = landed_entry[7:0];
-  assign frames_freed = land_valid ? land_frames : 9'd0;
+  assign land_end_row = landed_entry[ROW_BITS-1:0];
+  assign frames_freed = land_valid ? land_frames : '0;
 
   // Freed rows are kept from the sequencer while a resend may still read them, because frames that an ACK
   // frees during a resend are still sent. A release frees at least one row, which the sequencer uses at once.
   assign row_hold = fetch_active || fetch_inflight || head_valid || read_mid;
   assign rows_released = !row_hold && (land_valid || release_waiting);
-  assign release_end_row = land_valid ? land_end_row : oldest_row - 8'd1;
-  assign release_count = {1'b0, release_end_row - released_row} + 9'd1;
+  assign release_end_row = land_valid ? land_end_row : oldest_row - ROW_BITS'(1);
+  assign release_count = {1'b0, release_end_row - released_row} + COUNT_BITS'(1);
 
   // Start a resend once the frames before its first number are freed. No resend starts while an aborted frame
   // goes out again, from the first read of its first rows until the merge takes the copy's last beat, because
@@ -246,8 +248,8 @@ module replay_scheduler (
 
   // frames fetched
   assign head_valid = frame_count != 2'd0;
-  assign head_end_row = frame_entries[0][7:0];
-  assign head_end_lane = frame_entries[0][11:8];
+  assign head_end_row = frame_entries[0][ROW_BITS-1:0];
+  assign head_end_lane = frame_entries[0][ENTRY_BITS-1:ROW_BITS];
   assign frame_push = fetch_inflight && !flush;
   assign push_index = frame_count - {1'b0, frame_pop};
 
@@ -265,7 +267,7 @@ module replay_scheduler (
     if (prefix_busy) begin
       read_issue = can_read;
       issue_sop = prefix_first;
-      issue_continue = prefix_left == 9'd1;
+      issue_continue = prefix_left == COUNT_BITS'(1);
       issue_ctl = {15'h0000, prefix_first};
     end else if (head_valid && !flush) begin
       read_issue = can_read;
@@ -285,7 +287,7 @@ module replay_scheduler (
                 prefix_pending;
 
   // replay timer
-  assign timer_run = link_live && (outstanding != 9'd0) && !resend_active && !resend_requested;
+  assign timer_run = link_live && (outstanding != '0) && !resend_active && !resend_requested;
   assign timeout_fire = timer_run && (replay_timer >= cfg_replay_timeout - 16'd1);
 
   // window and counts
@@ -298,14 +300,14 @@ module replay_scheduler (
       released_row <= '0;
       release_waiting <= 1'b0;
     end else begin
-      outstanding <= outstanding + {8'h00, frame_admit} - frames_freed;
-      rows_in_use <= rows_in_use + {8'h00, replay_write} - (rows_released ? release_count : 9'd0);
+      outstanding <= outstanding + COUNT_BITS'(frame_admit) - frames_freed;
+      rows_in_use <= rows_in_use + COUNT_BITS'(replay_write) - (rows_released ? release_count : '0);
       if (land_valid) begin
         oldest_seq <= land_seq + 12'd1;
-        oldest_row <= land_end_row + 8'd1;
+        oldest_row <= land_end_row + ROW_BITS'(1);
       end
       if (rows_released) begin
-        released_row <= release_end_row + 8'd1;
+        released_row <= release_end_row + ROW_BITS'(1);
       end
       release_waiting <= row_hold && (land_valid || release_waiting);
     end
@@ -387,7 +389,7 @@ module replay_scheduler (
       pending_seq <= candidate_seq;
     end
     land_seq <= issue_seq;
-    land_frames <= 9'(issue_seq - oldest_seq_next) + 9'd1;
+    land_frames <= COUNT_BITS'(issue_seq - oldest_seq_next) + COUNT_BITS'(1);
     read_bypass <= holding_valid && (fetch_issue ? (holding_seq == fetch_seq) : (holding_seq == issue_seq));
     read_half <= read_seq[0];
     bypass_entry <= holding_entry;
@@ -486,7 +488,7 @@ module replay_scheduler (
       end else if (prefix_start) begin
         read_row <= prefix_row;
       end else if (read_issue) begin
-        read_row <= read_row + 8'd1;
+        read_row <= read_row + ROW_BITS'(1);
       end
       if (read_issue && !prefix_busy) begin
         read_mid <= !issue_eop;
@@ -508,8 +510,8 @@ module replay_scheduler (
         prefix_left <= prefix_count;
       end else if (prefix_busy && read_issue) begin
         prefix_first <= 1'b0;
-        prefix_left <= prefix_left - 9'd1;
-        prefix_busy <= prefix_left != 9'd1;
+        prefix_left <= prefix_left - COUNT_BITS'(1);
+        prefix_busy <= prefix_left != COUNT_BITS'(1);
       end
 
       held <= held + {1'b0, read_issue} - {1'b0, replay_take};

@@ -1,6 +1,10 @@
 // Link-level retry engine, one port
 
+`ifdef TARAZED_LLR_512
+module tarazed_llr_512
+`else
 module tarazed_llr
+`endif
   import tarazed_llr_pkg::*;
 #(
   parameter int BOUNDARIES = 2
@@ -78,13 +82,13 @@ module tarazed_llr
   logic cfg_reset_n;
 
   // control values and status
-  logic [8:0] cfg_retry_window;
+  logic [COUNT_BITS-1:0] cfg_retry_window;
   logic [15:0] cfg_replay_timeout;
   logic [13:0] cfg_max_frame_bytes;
   logic link_live;
-  logic [8:0] outstanding;
-  logic [8:0] rows_in_use;
-  logic [8:0] frames_freed;
+  logic [COUNT_BITS-1:0] outstanding;
+  logic [COUNT_BITS-1:0] rows_in_use;
+  logic [COUNT_BITS-1:0] frames_freed;
   logic rows_released;
   logic [9:0][31:0] counter_values;
   logic [9:0] clear_toggle;
@@ -118,20 +122,20 @@ module tarazed_llr
   // replay buffer and frame table
   logic read_reserved;
   logic replay_write;
-  logic [7:0] replay_write_row;
+  logic [ROW_BITS-1:0] replay_write_row;
   logic [1023:0] replay_write_data;
   logic replay_read;
-  logic [7:0] replay_read_row;
+  logic [ROW_BITS-1:0] replay_read_row;
   logic [1023:0] replay_read_data;
   logic table_write;
   logic [7:0] table_write_index;
-  logic [23:0] table_write_word;
+  logic [2*ENTRY_BITS-1:0] table_write_word;
   logic table_read;
   logic [7:0] table_read_index;
-  logic [23:0] table_read_word;
+  logic [2*ENTRY_BITS-1:0] table_read_word;
   logic holding_valid;
   logic [11:0] holding_seq;
-  logic [11:0] holding_entry;
+  logic [ENTRY_BITS-1:0] holding_entry;
 
   // frame being written and resends
   logic frame_admit;
@@ -139,8 +143,8 @@ module tarazed_llr
   logic [11:0] frame_seq;
   logic [11:0] next_seq;
   logic prefix_request;
-  logic [7:0] prefix_start_row;
-  logic [8:0] prefix_rows;
+  logic [ROW_BITS-1:0] prefix_start_row;
+  logic [COUNT_BITS-1:0] prefix_rows;
   logic replay_take;
   logic mid_new_frame;
   logic mid_new_frame_next;
@@ -451,13 +455,16 @@ module tarazed_llr
 
   // memories
   replay_buffer u_replay_buffer (
-    .core_clk   (core_clk),
-    .write      (replay_write),
-    .write_row  (replay_write_row),
-    .write_data (replay_write_data),
-    .read       (replay_read),
-    .read_row   (replay_read_row),
-    .read_data  (replay_read_data)
+    .core_clk      (core_clk),
+`ifdef TARAZED_LLR_512
+    .read_reserved (read_reserved),
+`endif
+    .write         (replay_write),
+    .write_row     (replay_write_row),
+    .write_data    (replay_write_data),
+    .read          (replay_read),
+    .read_row      (replay_read_row),
+    .read_data     (replay_read_data)
   );
 
   frame_table u_frame_table (

@@ -8,10 +8,26 @@ package tarazed_llr_pkg;
   localparam int BEAT_BITS = LANES * LANE_BITS;
   localparam int SLICES = 4;
 
+  // block identity, replay rows and counter behaviour of each block
+`ifdef TARAZED_LLR_512
+  localparam logic [31:0] IDENTITY = 32'h4C4C_5301;
+  localparam int ROW_BITS = 9;
+  localparam bit SATURATING_COUNTERS = 1'b1;
+`else
+  localparam logic [31:0] IDENTITY = 32'h4C4C_5201;
+  localparam int ROW_BITS = 8;
+  localparam bit SATURATING_COUNTERS = 1'b0;
+`endif
+
   // sequence numbers and replay rows
   localparam int SEQ_BITS = 12;
-  localparam int ROW_BITS = 8;
-  localparam int ROWS = 256;
+  localparam int ROWS = 1 << ROW_BITS;
+
+  // Row and frame counts reach ROWS, so they take one bit more than a row number.
+  localparam int COUNT_BITS = ROW_BITS + 1;
+
+  // frame table entry, terminate lane above end row
+  localparam int ENTRY_BITS = 4 + ROW_BITS;
 
   // block types, IEEE 802.3 Clause 82
   localparam logic [7:0] BLOCK_START = 8'h78;
@@ -46,7 +62,7 @@ package tarazed_llr_pkg;
   localparam logic [7:0] START_SFD = 8'hD5;
 
   // CSR defaults
-  localparam logic [8:0] DEFAULT_RETRY_WINDOW = 9'd256;
+  localparam logic [COUNT_BITS-1:0] DEFAULT_RETRY_WINDOW = COUNT_BITS'(ROWS);
   localparam logic [15:0] DEFAULT_REPLAY_TIMEOUT = 16'd1024;
   localparam logic [13:0] DEFAULT_MAX_FRAME_BYTES = 14'd9216;
 

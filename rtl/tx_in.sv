@@ -1,35 +1,37 @@
 // TX port register, rank T0
 
-module tx_in (
-  input  logic          core_clk,
-  input  logic          reset_n,
-  input  logic          scan_en,
-  input  logic          link_live,
+module tx_in
+  import tarazed_llr_pkg::*;
+(
+  input  logic                  core_clk,
+  input  logic                  reset_n,
+  input  logic                  scan_en,
+  input  logic                  link_live,
 
   // window, from the control register and the scheduler
-  input  logic [8:0]    cfg_retry_window,
-  input  logic [8:0]    outstanding,
-  input  logic [8:0]    frames_freed,
+  input  logic [COUNT_BITS-1:0] cfg_retry_window,
+  input  logic [COUNT_BITS-1:0] outstanding,
+  input  logic [COUNT_BITS-1:0] frames_freed,
 
   // MAC TX
-  input  logic [1023:0] mac_tx_data,
-  input  logic          mac_tx_valid,
-  input  logic          mac_tx_sop,
-  input  logic          mac_tx_eop,
-  input  logic [6:0]    mac_tx_empty,
-  output logic          mac_tx_ready,
+  input  logic [1023:0]         mac_tx_data,
+  input  logic                  mac_tx_valid,
+  input  logic                  mac_tx_sop,
+  input  logic                  mac_tx_eop,
+  input  logic [6:0]            mac_tx_empty,
+  output logic                  mac_tx_ready,
 
   // beat to the sequencer
-  output logic          head_valid,
-  output logic [1023:0] head_data,
-  output logic          head_sop,
-  output logic          head_eop,
-  output logic [15:0]   head_term_lanes,
-  output logic [15:0]   head_idle_lanes,
-  output logic [3:0]    head_end_lane,
-  output logic [2:0]    head_end_rest,
-  output logic          head_spill,
-  input  logic          head_take
+  output logic                  head_valid,
+  output logic [1023:0]         head_data,
+  output logic                  head_sop,
+  output logic                  head_eop,
+  output logic [15:0]           head_term_lanes,
+  output logic [15:0]           head_idle_lanes,
+  output logic [3:0]            head_end_lane,
+  output logic [2:0]            head_end_rest,
+  output logic                  head_spill,
+  input  logic                  head_take
 );
 
   logic        station_ready;
@@ -44,9 +46,9 @@ module tx_in (
   logic        free_landing;
   logic        window_open;
   logic        window_open_on_free;
-  logic signed [10:0] window_excess;
-  logic signed [10:0] window_excess_next;
-  logic signed [10:0] freed_count;
+  logic signed [COUNT_BITS+1:0] window_excess;
+  logic signed [COUNT_BITS+1:0] window_excess_next;
+  logic signed [COUNT_BITS+1:0] freed_count;
 
   // terminate position
   logic [7:0]  end_bytes;
@@ -68,7 +70,7 @@ module tx_in (
 
   // A frame counts against RETRY_WINDOW from the edge that takes its start beat, so at a frame boundary the
   // ready waits for room. A free that lands in this cycle releases at least one frame.
-  assign free_landing = frames_freed != 9'd0;
+  assign free_landing = frames_freed != '0;
   assign accept_open = link_live && reset_n &&
                        (mac_in_frame || window_open || (window_open_on_free && free_landing));
 
@@ -81,9 +83,9 @@ module tx_in (
 
   // Set the counted frames against the window before the freed count is known, because it arrives late from
   // the scheduler. Start beats still held here count as frames.
-  assign window_excess = $signed({2'b00, outstanding}) + $signed({9'h000, held_starts}) -
+  assign window_excess = $signed({2'b00, outstanding}) + $signed((COUNT_BITS+2)'(held_starts)) -
                          $signed({2'b00, cfg_retry_window});
-  assign window_excess_next = window_excess + 11'sd1;
+  assign window_excess_next = window_excess + (COUNT_BITS+2)'(1);
   assign freed_count = $signed({2'b00, frames_freed});
 
   // track the MAC's frame and the room for one more start beat, now and once a free lands

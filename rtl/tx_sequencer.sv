@@ -3,116 +3,116 @@
 module tx_sequencer
   import tarazed_llr_pkg::*;
 (
-  input  logic          core_clk,
-  input  logic          reset_n,
-  input  logic          scan_en,
+  input  logic                    core_clk,
+  input  logic                    reset_n,
+  input  logic                    scan_en,
 
   // control value
-  input  logic [13:0]   cfg_max_frame_bytes,
+  input  logic [13:0]             cfg_max_frame_bytes,
 
   // beat from the port register
-  input  logic          head_valid,
-  input  logic [1023:0] head_data,
-  input  logic          head_sop,
-  input  logic          head_eop,
-  input  logic [15:0]   head_term_lanes,
-  input  logic [15:0]   head_idle_lanes,
-  input  logic [3:0]    head_end_lane,
-  input  logic [2:0]    head_end_rest,
-  input  logic          head_spill,
-  output logic          head_take,
+  input  logic                    head_valid,
+  input  logic [1023:0]           head_data,
+  input  logic                    head_sop,
+  input  logic                    head_eop,
+  input  logic [15:0]             head_term_lanes,
+  input  logic [15:0]             head_idle_lanes,
+  input  logic [3:0]              head_end_lane,
+  input  logic [2:0]              head_end_rest,
+  input  logic                    head_spill,
+  output logic                    head_take,
 
   // beat to the forward stage
-  output logic          beat_valid,
-  input  logic          beat_ready,
+  output logic                    beat_valid,
+  input  logic                    beat_ready,
 
   // the merge has taken an abort beat
-  input  logic          abort_taken,
-  output logic [1023:0] beat_data,
-  output logic [15:0]   beat_ctl,
-  output logic          beat_sop,
-  output logic          beat_end,
-  output logic          beat_abort,
+  input  logic                    abort_taken,
+  output logic [1023:0]           beat_data,
+  output logic [15:0]             beat_ctl,
+  output logic                    beat_sop,
+  output logic                    beat_end,
+  output logic                    beat_abort,
 
   // scheduler state
-  input  logic          link_live,
-  input  logic [8:0]    rows_in_use,
-  input  logic          rows_released,
-  input  logic          read_reserved,
+  input  logic                    link_live,
+  input  logic [COUNT_BITS-1:0]   rows_in_use,
+  input  logic                    rows_released,
+  input  logic                    read_reserved,
 
   // replay buffer write
-  output logic          replay_write,
-  output logic [7:0]    replay_write_row,
-  output logic [1023:0] replay_write_data,
+  output logic                    replay_write,
+  output logic [ROW_BITS-1:0]     replay_write_row,
+  output logic [1023:0]           replay_write_data,
 
   // frame table write and its pending half
-  output logic          table_write,
-  output logic [7:0]    table_write_index,
-  output logic [23:0]   table_write_word,
-  output logic          holding_valid,
-  output logic [11:0]   holding_seq,
-  output logic [11:0]   holding_entry,
+  output logic                    table_write,
+  output logic [7:0]              table_write_index,
+  output logic [2*ENTRY_BITS-1:0] table_write_word,
+  output logic                    holding_valid,
+  output logic [11:0]             holding_seq,
+  output logic [ENTRY_BITS-1:0]   holding_entry,
 
   // frame being written
-  output logic          frame_admit,
-  output logic          in_frame,
-  output logic [11:0]   frame_seq,
-  output logic [11:0]   next_seq,
+  output logic                    frame_admit,
+  output logic                    in_frame,
+  output logic [11:0]             frame_seq,
+  output logic [11:0]             next_seq,
 
   // first rows of an aborted frame, to send again
-  output logic          prefix_request,
-  output logic [7:0]    prefix_start_row,
-  output logic [8:0]    prefix_rows,
+  output logic                    prefix_request,
+  output logic [ROW_BITS-1:0]     prefix_start_row,
+  output logic [COUNT_BITS-1:0]   prefix_rows,
 
-  output logic          event_abort
+  output logic                    event_abort
 );
 
-  logic          station_ready;
-  logic [7:0]    frame_start_row;
-  logic [7:0]    write_row;
-  logic [8:0]    frame_rows;
-  logic          act;
-  logic          rows_full;
-  logic          admit_ok;
-  logic          two_rows_free;
-  logic          spill_pending;
-  logic          abort_waiting;
-  logic          abort_left;
-  logic          resumed;
-  logic          continued;
-  logic          resume_ok;
-  logic [8:0]    abort_rows;
-  logic [6:0]    max_rows;
-  logic [8:0]    free_rows;
-  logic [8:0]    needed_rows;
+  logic                  station_ready;
+  logic [ROW_BITS-1:0]   frame_start_row;
+  logic [ROW_BITS-1:0]   write_row;
+  logic [COUNT_BITS-1:0] frame_rows;
+  logic                  act;
+  logic                  rows_full;
+  logic                  admit_ok;
+  logic                  two_rows_free;
+  logic                  spill_pending;
+  logic                  abort_waiting;
+  logic                  abort_left;
+  logic                  resumed;
+  logic                  continued;
+  logic                  resume_ok;
+  logic [COUNT_BITS-1:0] abort_rows;
+  logic [6:0]            max_rows;
+  logic [COUNT_BITS-1:0] free_rows;
+  logic [COUNT_BITS-1:0] needed_rows;
 
-  logic          emit_formed;
-  logic          emit_spill;
-  logic          emit_abort;
-  logic          drop_beat;
-  logic          frame_end;
-  logic          prefix_trigger;
-  logic          fill_abort;
-  logic          fill_spill;
+  logic                  emit_formed;
+  logic                  emit_spill;
+  logic                  emit_abort;
+  logic                  drop_beat;
+  logic                  frame_end;
+  logic                  prefix_trigger;
+  logic                  fill_abort;
+  logic                  fill_spill;
 
-  logic          end_in_beat;
-  logic [11:0]   current_seq;
-  logic [63:0]   start_block;
-  logic [11:0]   end_entry;
-  logic [1023:0] formed_data;
-  logic [15:0]   formed_ctl;
-  logic [1023:0] new_data;
-  logic [15:0]   new_ctl;
+  logic                  end_in_beat;
+  logic [11:0]           current_seq;
+  logic [63:0]           start_block;
+  logic [ENTRY_BITS-1:0] end_entry;
+  logic [1023:0]         formed_data;
+  logic [15:0]           formed_ctl;
+  logic [1023:0]         new_data;
+  logic [15:0]           new_ctl;
 
   // admission and rows
   // The window is kept at the port register, which takes no start beat beyond it. A release at this edge
   // frees at least one row, and that row is the next one written, so it may be used at once.
   assign act = station_ready && !read_reserved;
-  assign rows_full = rows_in_use[8] && !rows_released;
+  assign rows_full = rows_in_use[ROW_BITS] && !rows_released;
 
   // A frame starts only with a second row free. A frame cut at its second row waits for the rest of a
   // longest frame, where a start held back costs a cycle.
-  assign two_rows_free = (rows_in_use < 9'd255) || (rows_released && !rows_in_use[8]);
+  assign two_rows_free = (rows_in_use < COUNT_BITS'(ROWS - 1)) || (rows_released && !rows_in_use[ROW_BITS]);
   assign admit_ok = link_live && two_rows_free;
 
   // choose this cycle's beat
@@ -206,8 +206,8 @@ module tx_sequencer
   );
 
   // rows still wanted after an abort
-  assign free_rows = 9'd256 - rows_in_use;
-  assign needed_rows = ({2'b00, max_rows} > abort_rows) ? {2'b00, max_rows} - abort_rows : 9'd1;
+  assign free_rows = COUNT_BITS'(ROWS) - rows_in_use;
+  assign needed_rows = (COUNT_BITS'(max_rows) > abort_rows) ? COUNT_BITS'(max_rows) - abort_rows : COUNT_BITS'(1);
 
   // The resend of an aborted frame's first rows is asked for only after two more beats are written (or the
   // frame has ended), so that the merge never runs dry when it turns from the replay rows back to new beats.
@@ -245,8 +245,8 @@ module tx_sequencer
 
       // rows and numbers
       if (replay_write) begin
-        write_row <= write_row + 8'd1;
-        frame_rows <= frame_admit ? 9'd1 : frame_rows + 9'd1;
+        write_row <= write_row + ROW_BITS'(1);
+        frame_rows <= frame_admit ? COUNT_BITS'(1) : frame_rows + COUNT_BITS'(1);
       end
       if (frame_admit) begin
         next_seq <= next_seq + 12'd1;
