@@ -68,7 +68,7 @@
     "plusargs": [
       "+test=workload",
       "+test=lanes",
-      "+test=lanes +seed=2",
+      "+test=ring",
       "+test=wrap",
       "+test=rows",
       "+test=resets",
