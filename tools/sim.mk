@@ -53,3 +53,16 @@ xcheck-netlist-selftest: xcheck-netlist
 	if $(XCHECK_NETLIST_RUN) +skip_reset > $(SIM_BUILD)/xcheck_netlist_selftest.log 2>&1; then \
 	    echo "xcheck-netlist-selftest: the check passed without resets"; exit 1; \
 	else grep -E "XCHECK FAIL" $(SIM_BUILD)/xcheck_netlist_selftest.log; echo "xcheck-netlist-selftest: failed as it should"; fi
+
+# counter saturation cases on the block's own RTL
+# The derivative keeps release 1.3's counters, which stop at 0xFFFFFFFF, so the ECO 1 cases run on it
+# unpatched. Release 1.0's RTL wraps and fails them (eco1-cases-frozen).
+.PHONY: counter-cases
+
+counter-cases:
+	mkdir -p $(SIM_BUILD)
+	cd $(PROJECT_DIR) && $(POPPY) --top llr_counter_top_tb -Itb $(SIM_MODELS) $(SIM_RTL) tb/llr_counter_top_tb.sv \
+	    +group=all > $(SIM_BUILD)/counter_cases.log 2>&1 || { grep -E "ERROR|BENCH" $(SIM_BUILD)/counter_cases.log | head -20; exit 1; }
+	grep -c "deposited" $(SIM_BUILD)/counter_cases.log | sed 's/^/counter-cases: deposits /'
+	grep -E "^BENCH" $(SIM_BUILD)/counter_cases.log
+	grep -q "^BENCH PASS" $(SIM_BUILD)/counter_cases.log && ! grep -q "BENCH FAIL\|^ERROR" $(SIM_BUILD)/counter_cases.log
