@@ -813,7 +813,10 @@ Rows and rate of the derivative
 A frame is admitted only while at least two of the 512 rows are free, as in
 ``tarazed_llr``. Frames of one row therefore hold at most 511 rows, so at most
 511 of them are outstanding and a ``RETRY_WINDOW`` of 512 acts as 511 for
-them. Frames of two rows or more run out of rows before any window above 256
+them. The ``STATUS`` field of frames outstanding counts a frame from its write
+to the replay buffer, as in ``tarazed_llr``, not from the port: with one-row
+frames and a window of 512 it reads 511 while the 512th start beat waits
+inside the block for a second free row. Frames of two rows or more run out of rows before any window above 256
 is reached.
 
 With the PCS always ready, frames of n rows run at full rate on an ACK loop of
