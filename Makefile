@@ -23,7 +23,7 @@ include mk/power.mk
 # checks of the sign-off command on the routed layout, all but the port audit
 LAYOUT_CHECKS = lock,design,bench,gatesim,coverage,mutants,size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,goals
 
-.PHONY: all test ci check-lock check-bench check-early check-layouts signoff signoff-layout signoff-early signoff-full handoff \
+.PHONY: all test ci check-lock check-netlists ci-512 check-bench check-early check-layouts signoff signoff-layout signoff-early signoff-full handoff \
     check-eco1 signoff-eco1 signoff-eco1-full signoff-eco1-layout signoff-recover signoff-recover-full \
     signoff-recover-layout signoff-recover-release recover-removed-check
 
@@ -32,8 +32,17 @@ all: route
 # the checks that CI runs
 test: ci
 
-ci: check-lock check-bench check-eco1 eco1-cases eco1-cases-frozen xcheck xcheck-selftest ci-flow shift-coverage-selftest \
-    check-early
+ci: check-lock check-netlists check-bench check-eco1 eco1-cases eco1-cases-frozen xcheck xcheck-selftest ci-flow \
+    shift-coverage-selftest check-early ci-512
+
+# the released netlists of releases 1.0 and 1.1 against their recorded checksums, before any flow runs
+check-netlists: synth eco1-synth
+	cd $(PROJECT_DIR) && sha256sum -c runs/netlists.sha256
+
+# the 512-row derivative: its bench with coverage and mutants, the counter cases, the reset check, and its flow
+# through global placement with the equivalence check and the early check
+ci-512:
+	$(MAKE) BLOCK=tarazed_llr_512 check-bench counter-cases xcheck check-early
 
 check-lock:
 	signoff lock
