@@ -21,8 +21,19 @@ SRAM_LIBS = $(PLATFORM_LIBS)/fakeram_256x128.lib $(PLATFORM_LIBS)/fakeram7_256x3
 ORFS = $(MAKE) -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(PROJECT_DIR)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) \
     OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(FLOW_THREADS) \
-    SYNTH_NETLIST_FILES=$(NETLIST) SKIP_REPORT_METRICS=1 \
+    SYNTH_NETLIST_FILES=$(NETLIST) SKIP_REPORT_METRICS=1 $(ORFS_BLOCK) \
     -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it, and its later setup repair
+# reshapes the tree. On the derivative's first layouts the registers spread over 52 ps at SS, with the
+# SRAMs 40 to 55 ps ahead of them, so its tree is held to 25 ps. Its buffers come from the layout
+# settings (set_cts_config in the hook before the tree).
+CTS_BLOCK_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25
+
+# The derivative's SRAM clocks are timed against their registers on the placement estimate, where the
+# flow's own wire values left the extraction 1 to 10 ps off, so its estimates follow the extraction rules
+# (estimate_rules.tcl).
+ORFS_BLOCK = $(if $(RTL_DEFINES),CTS_ARGS="$(CTS_BLOCK_ARGS)" LAYER_PARASITICS_FILE=$(PROJECT_DIR)/tools/estimate_rules.tcl)
 LAYPNR = /usr/local/bin/laypnr -threads $(FLOW_THREADS) -exit
 
 .PHONY: synth floorplan place eco route ci-flow eqcheck hold-table flow-clean FORCE
@@ -83,6 +94,12 @@ ECO_INPUTS = $(RESULTS)/5_2_drt.odb $(ECO_SCRIPT) $(PROJECT_DIR)/flow/config.mk 
 # hook as ROUTE_HOLD_REPAIR_ARGS.
 ROUTE_REPAIR_ENV = $(if $(RTL_DEFINES),ROUTE_HOLD_REPAIR_ARGS=-hold_missed_only)
 
+# On the derivative's layout laypnr's setup repair moved cells that it did not change, also with
+# -skip_cell_moves and -skip_remap, where it put buffers in, and the ECO's check refused that. Its ECO
+# therefore repairs setup by sizing, pin swaps and threshold swaps alone.
+ECO_SETUP_SEQUENCE = -sequence size,swap,vt_swap
+ECO_REPAIR_ENV = $(if $(RTL_DEFINES),ECO_SETUP_REPAIR_ARGS="$(ECO_SETUP_SEQUENCE)")
+
 eco: $(RESULTS)/1_2_yosys.v
 	$(ROUTE_REPAIR_ENV) $(ORFS) $(RESULTS)/5_2_route.odb
 	cd $(RESULTS) && \
@@ -96,7 +113,7 @@ eco: $(RESULTS)/1_2_yosys.v
 	    grep "^eco:" $(ECO_LOG); \
 	else \
 	    rm -f 5_2_route.odb 5_2_eco_output.sha256; \
-	    ECO_HOLD_REPAIR_ARGS=-hold_missed_only $(ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_2_eco && \
+	    $(ECO_REPAIR_ENV) ECO_HOLD_REPAIR_ARGS=-hold_missed_only $(ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_2_eco && \
 	    sha256sum < 5_2_route.odb | cut -c1-64 > 5_2_eco_output.sha256 && \
 	    echo $$stamp > 5_2_eco_inputs.sha256; \
 	fi
