@@ -426,7 +426,8 @@ restart rule so that it can act as either engine.
      - The second copy goes out whole with no idle block inside it. The resend
        from the NAK's number follows and includes the aborted frame. Every
        resent frame carries its own beats.
-   * - frame table written again during a resend (512-row derivative)
+   * - frame table written again during a resend (512-row derivative, run
+       ``+test=ring``)
      - Set ``RETRY_WINDOW`` to 512 and send frames of one row. The peer
        withholds ACKs until 511 frames are outstanding, then acknowledges the
        oldest one alone, so that the next frame's entry writes the table word
