@@ -78,7 +78,8 @@ def read_def(path):
                 entry = (layer.group(1), float(place.group(1)), float(place.group(2)), net.group(1) if net else name)
                 design["supply_pins" if supply else "pins"][name] = entry
         elif section == "BLOCKAGES":
-            if "PLACEMENT" in record:
+            # Soft blockages only steer global placement, so they are no keep-outs.
+            if "PLACEMENT" in record and "+ SOFT" not in record:
                 for box in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", record):
                     design["blockages"].append([float(value) for value in box])
         elif section == "NETS":

@@ -1,0 +1,58 @@
+# Layout settings for tarazed_llr_512
+
+# The derivative takes every setting of the released block that is not set again here.
+include $(dir $(lastword $(MAKEFILE_LIST)))../config.mk
+
+export BLOCK_FLOW_DIR := $(FLOW_DIR)/tarazed_llr_512
+
+# design
+export DESIGN_NAME = tarazed_llr_512
+export DESIGN_NICKNAME = tarazed_llr_512
+
+# floorplan
+# The outline comes from the derivative's first synthesis (49,621 cells): 8,743.1 um2 of cells in the scan
+# netlist and 22,822.8 um2 of SRAMs at 46% make a core of 68,621 um2, 1.25 times as tall as wide, with the
+# width rounded to whole sites (4,339) and the height to whole rows (1,085), and a 2.16 um margin.
+export DIE_AREA = 0 0 238.626 297.270
+export CORE_AREA = 2.16 2.16 236.466 295.110
+export SRAM_CHANNEL = 10.0
+export WEST_STRIP = 30.0
+export FOOTPRINT_TCL = $(BLOCK_FLOW_DIR)/pins.tcl
+# The RX pins take the top 80 um of each edge, a pin every 76 nm, near the released 71 nm.
+export RX_PIN_SPAN = 80.0
+export MACRO_PLACEMENT_TCL = $(BLOCK_FLOW_DIR)/macros.tcl
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW_DIR)/global_place_post.tcl
+
+# bank multiplexers
+# Global placement holds the multiplexers of each pin channel to the channel's north end, MUX_HEIGHT um tall.
+export MUX_HEIGHT = 14.0
+
+# port ranks
+# Global placement holds the registers behind the lane ports, and the gates before them, to boxes RANK_WIDTH
+# um wide along their edge, at the height of their pins.
+export RANK_WIDTH = 15.0
+
+# clock tree
+# The sinks reach about 410 um from the clock pins, against 330 um in the released block, and an LVT tree
+# took the latest registers to 351 ps at SS. SLVT buffers are about a seventh faster.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export PRE_CTS_TCL = $(BLOCK_FLOW_DIR)/cts_pre.tcl
+
+# The hook runs the released one with its timing repair held to setup, since hold is repaired on global
+# routes, and then times each SRAM's clock buffer again from the tree nets within SRAM_CLOCK_REACH um.
+# The offset is timed with the 5% derate, and the extraction read the SRAM clocks 1 to 8 ps later
+# against their registers than the placement estimate, so 55 ps here lands near 48 ps at sign-off, with
+# the skew limit binding above 52 ps.
+export POST_CTS_TCL = $(BLOCK_FLOW_DIR)/cts_post.tcl
+export SRAM_CLOCK_OFFSET = 55
+export SRAM_CLOCK_REACH = 30
+
+# hold repair on global routes
+# Each margin is the post-route ECO's 8 ps plus the 95th percentile of the global-route estimate's hold
+# slack minus the extracted one, at FF in the worse mode, on the derivative's layout with estimates that
+# follow the extraction rules (make hold-table), rounded up: 2.0 ps pooled over all endpoints but the port
+# inputs, and 1.3 ps at the port inputs, so both take 10 ps.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hold_trial/global_route_post.tcl
+export HOLD_SLACK_MARGIN = 10
+export PORT_HOLD_EXTRA = 0
