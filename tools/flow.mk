@@ -100,12 +100,19 @@ ROUTE_REPAIR_ENV = $(if $(RTL_DEFINES),ROUTE_HOLD_REPAIR_ARGS=-hold_missed_only)
 ECO_SETUP_SEQUENCE = -sequence size,swap,vt_swap
 ECO_REPAIR_ENV = $(if $(RTL_DEFINES),ECO_SETUP_REPAIR_ARGS="$(ECO_SETUP_SEQUENCE)")
 
+# The derivative's SRAM clock buffers are sized again on the router's extracted wires before the ECO
+# (flow/tarazed_llr_512/sram_clock_trim.tcl), which writes 5_2_drt.odb anew.
+SRAM_TRIM = $(if $(RTL_DEFINES),$(ORFS) run RUN_SCRIPT=$(BLOCK_FLOW_DIR)/sram_clock_trim.tcl RUN_LOG_NAME_STEM=5_2_trim \
+    > /dev/null || exit 1; grep -q "^sram trim: wrote" $(FLOW_BUILD)/logs/asap7/$(TOP)/base/5_2_trim.log || exit 1; \
+    grep "^sram trim" $(FLOW_BUILD)/logs/asap7/$(TOP)/base/5_2_trim.log;)
+
 eco: $(RESULTS)/1_2_yosys.v
 	$(ROUTE_REPAIR_ENV) $(ORFS) $(RESULTS)/5_2_route.odb
 	cd $(RESULTS) && \
 	if [ "$$(sha256sum < 5_2_route.odb | cut -c1-64)" != "$$(cat 5_2_eco_output.sha256 2>/dev/null)" ]; then \
 	    echo "eco: new routes from the router, kept as 5_2_drt.odb"; \
 	    mv 5_2_route.odb 5_2_drt.odb; \
+	    $(SRAM_TRIM) \
 	fi; \
 	stamp=$$(cat $(ECO_INPUTS) | sha256sum | cut -c1-64); \
 	if [ -f 5_2_route.odb ] && [ "$$stamp" = "$$(cat 5_2_eco_inputs.sha256 2>/dev/null)" ]; then \
