@@ -200,12 +200,14 @@ def main():
     core_area = core_width * core_height
 
     # starting utilization and aspect
-    # Taps and port buffers come from the flow, so they are left out of the starting figure.
+    # Taps, port buffers and the buffers that placement puts in for timing and slew come from the flow, so
+    # they are left out of the starting figure.
     target = float(settings["STARTING_UTILIZATION"]) * 100
     used = 0.0
     macros = {}
     for name, (master, x, y, orient) in design["components"].items():
-        if master.startswith("TAPCELL") or re.match(r"(input|output)\d+$", name):
+        if master.startswith("TAPCELL") or re.match(r"(input|output)\d+$", name) or \
+                re.match(r"(.*/)?(rebuffer|load_slew)\d+$", name):
             continue
         width, height = sizes[master]
         used += width * height

@@ -23,6 +23,9 @@ export RX_PIN_SPAN = 80.0
 export MACRO_PLACEMENT_TCL = $(BLOCK_FLOW_DIR)/macros.tcl
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW_DIR)/global_place_post.tcl
 
+# placement
+export POST_RESIZE_TCL = $(BLOCK_FLOW_DIR)/resize_post.tcl
+
 # bank multiplexers
 # Global placement holds the multiplexers of each pin channel to the channel's north end, MUX_HEIGHT um tall.
 export MUX_HEIGHT = 14.0
@@ -40,12 +43,21 @@ export PRE_CTS_TCL = $(BLOCK_FLOW_DIR)/cts_pre.tcl
 
 # The hook runs the released one with its timing repair held to setup, since hold is repaired on global
 # routes, and then times each SRAM's clock buffer again from the tree nets within SRAM_CLOCK_REACH um.
-# The offset is timed with the 5% derate, and the extraction read the SRAM clocks 1 to 8 ps later
-# against their registers than the placement estimate, so 55 ps here lands near 48 ps at sign-off, with
-# the skew limit binding above 52 ps.
+# The offset is timed with the 5% derate and lands 0 to 11 ps lower once extracted. It is set a little
+# early, since the trim below can delay an SRAM clock by any amount but speed it up only by a size or two.
 export POST_CTS_TCL = $(BLOCK_FLOW_DIR)/cts_post.tcl
-export SRAM_CLOCK_OFFSET = 55
+export SRAM_CLOCK_OFFSET = 57
 export SRAM_CLOCK_REACH = 30
+
+# SRAM clock trim on the detailed routes
+# The estimates still left the SRAM clocks 0 to 11 ps off against their registers once extracted, so
+# the hook above aims early and each SRAM's own buffer is sized again on the router's extracted wires,
+# with a buffer more where it stays early. It is aimed 46 ps ahead of its registers, the middle of what
+# the skew leaves: no earlier than 78 ps before the latest register, and at least 41 ps ahead where the
+# two cross.
+export SRAM_TRIM_OFFSET = 46
+export SRAM_TRIM_LOWEST = 41
+export SRAM_TRIM_SKEW = 78
 
 # hold repair on global routes
 # Each margin is the post-route ECO's 8 ps plus the 95th percentile of the global-route estimate's hold
