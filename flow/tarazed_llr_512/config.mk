@@ -21,6 +21,8 @@ export FOOTPRINT_TCL = $(BLOCK_FLOW_DIR)/pins.tcl
 # The RX pins take the top 80 um of each edge, a pin every 76 nm, near the released 71 nm.
 export RX_PIN_SPAN = 80.0
 export MACRO_PLACEMENT_TCL = $(BLOCK_FLOW_DIR)/macros.tcl
+export PDN_TCL = $(BLOCK_FLOW_DIR)/pdn.tcl
+export SRAM_GRID_HALO = 0.5
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW_DIR)/global_place_post.tcl
 
 # placement
@@ -46,7 +48,7 @@ export PRE_CTS_TCL = $(BLOCK_FLOW_DIR)/cts_pre.tcl
 # The offset is timed with the 5% derate and lands 0 to 11 ps lower once extracted. It is set a little
 # early, since the trim below can delay an SRAM clock by any amount but speed it up only by a size or two.
 export POST_CTS_TCL = $(BLOCK_FLOW_DIR)/cts_post.tcl
-export SRAM_CLOCK_OFFSET = 57
+export SRAM_CLOCK_OFFSET = 62
 export SRAM_CLOCK_REACH = 30
 
 # SRAM clock trim on the detailed routes
@@ -68,3 +70,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hold_trial/global_route_post.tcl
 export HOLD_SLACK_MARGIN = 10
 export PORT_HOLD_EXTRA = 0
+
+# post-route ECO
+# Sign-off read the hold of the fec_rx_data port inputs at FF 4.2 ps under the ECO's extraction on the
+# derivative's layout (+3.9 against +8.1 ps), so the ECO keeps 12 ps.
+export ECO_HOLD_MARGIN = 12

@@ -88,48 +88,74 @@ proc last_buffer {name} {
     error "sram trim: nothing drives the clock of $name"
 }
 
-# Sizes the buffer in front of each SRAM to the size closest to its aim on the present wires, together
-# with the SRAM's own buffer where an added one stands between them, and returns the resized buffers and
-# the SRAMs that stay over 3 ps early with the smallest sizes.
-proc size_buffers {} {
+# Times every size of the buffers in front of an SRAM, the SRAM's own buffer and the added one if there
+# is one, leaves the pair closest to the aim, and returns its error and whether a size changed.
+proc best_sizes {name buffers aim} {
+    set originals [lmap buffer $buffers {[$buffer getMaster] getName}]
+    set timed {}
+    foreach first $::sizes {
+        [lindex $buffers 0] swapMaster [[ord::get_db] findMaster BUFx${first}_ASAP7_75t_L]
+        foreach second [expr {[llength $buffers] > 1 ? $::sizes : "-"}] {
+            if {$second ne "-"} {
+                [lindex $buffers 1] swapMaster [[ord::get_db] findMaster BUFx${second}_ASAP7_75t_L]
+            }
+            set error [expr {[arrival $name/clk] - $aim}]
+            lappend timed [list [expr {abs($error)}] $error $first $second]
+        }
+    }
+    lassign [lindex [lsort -real -index 0 $timed] 0] miss error first second
+    [lindex $buffers 0] swapMaster [[ord::get_db] findMaster BUFx${first}_ASAP7_75t_L]
+    if {$second ne "-"} {
+        [lindex $buffers 1] swapMaster [[ord::get_db] findMaster BUFx${second}_ASAP7_75t_L]
+    }
+    set sized [expr {[lmap buffer $buffers {[$buffer getMaster] getName}] ne $originals}]
+    return [list $error $sized]
+}
+
+# Sizes the buffers in front of each SRAM to come closest to its aim on the present wires. Where an SRAM
+# stays over 3 ps early, a buffer more is tried beside its clock pin, whose short net needs no routes to
+# be timed, and kept only if it brings the SRAM closer. Returns the buffers that changed.
+proc size_buffers {pads_allowed} {
     set now [offsets]
     set changed {}
-    set early {}
+    set block [ord::get_db_block]
     foreach entry $::srams {
         lassign $entry name starts own_buffer
         set buffers [lsort -unique [list $own_buffer [last_buffer $name]]]
         lassign [dict get $now $name] feeding own
         set aim [aim $feeding [dict get $now latest]]
-        set originals [lmap buffer $buffers {[$buffer getMaster] getName}]
-        set timed {}
-        foreach first $::sizes {
-            [lindex $buffers 0] swapMaster [[ord::get_db] findMaster BUFx${first}_ASAP7_75t_L]
-            foreach second [expr {[llength $buffers] > 1 ? $::sizes : "-"}] {
-                if {$second ne "-"} {
-                    [lindex $buffers 1] swapMaster [[ord::get_db] findMaster BUFx${second}_ASAP7_75t_L]
-                }
-                set error [expr {[arrival $name/clk] - $aim}]
-                lappend timed [list [expr {abs($error)}] $error $first $second]
-            }
+        set before [join [lmap buffer $buffers {[$buffer getMaster] getName}] +]
+        lassign [best_sizes $name $buffers $aim] error sized
+        if {$sized} {
+            lappend changed {*}$buffers
         }
-        lassign [lindex [lsort -real -index 0 $timed] 0] miss error first second
-        [lindex $buffers 0] swapMaster [[ord::get_db] findMaster BUFx${first}_ASAP7_75t_L]
-        if {$second ne "-"} {
-            [lindex $buffers 1] swapMaster [[ord::get_db] findMaster BUFx${second}_ASAP7_75t_L]
+        if {$pads_allowed && $error < -3.0 && [llength $buffers] == 1} {
+            set pin [[$block findInst $name] findITerm clk]
+            set box [$pin getBBox]
+            set dbu [$block getDbUnitsPerMicron]
+            set sizes_before [[$own_buffer getMaster] getName]
+            set pad [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [[$pin getNet] getName] \
+                         -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                                        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+                         -buffer_name sram_clock_trim_$::pads -net_name sram_clock_trim_$::pads]
+            incr ::pads
+            set pad_inst [$block findInst [get_full_name $pad]]
+            lassign [best_sizes $name [list $own_buffer $pad_inst] $aim] padded_error
+            if {abs($padded_error) + 1.0 < abs($error)} {
+                lappend changed $own_buffer $pad_inst
+                set error $padded_error
+                set buffers [list $own_buffer $pad_inst]
+                puts "sram trim: $name gets a buffer more beside its clock pin"
+            } else {
+                remove_buffers $pad
+                $own_buffer swapMaster [[ord::get_db] findMaster $sizes_before]
+            }
         }
         puts [format "sram trim: %-42s %.1f ps ahead, aimed %.1f ps ahead, %s to %s, %.1f ps off" $name \
-                  [expr {$feeding - $own}] [expr {$feeding - $aim}] [join $originals +] \
+                  [expr {$feeding - $own}] [expr {$feeding - $aim}] $before \
                   [join [lmap buffer $buffers {[$buffer getMaster] getName}] +] $error]
-        foreach buffer $buffers original $originals {
-            if {[[$buffer getMaster] getName] ne $original} {
-                lappend changed $buffer
-            }
-        }
-        if {$error < -3.0} {
-            lappend early $name
-        }
     }
-    return [list $changed $early]
+    return [lsort -unique $changed]
 }
 
 # Legalizes the given cells alone and routes their nets again.
@@ -166,30 +192,13 @@ proc reroute {cells} {
 
 # size the SRAM buffers on the extracted wires
 # The clock-tree hook aims the SRAMs a little early, so that each can be brought to its aim here by
-# sizing its buffer down and, where that is not enough, by a buffer more in front of the SRAM, which is
-# then the one sized. The SRAM's clock pin is a heavy load, so the added buffer starts at BUFx8. Each
-# round routes the changed nets and extracts again.
+# sizing its buffer down and, where that is not enough, by a buffer more beside the SRAM's clock pin.
+# Each round routes the changed nets and extracts again, and the last adds no buffer.
 source $::env(FASTROUTE_TCL)
 extract
 set pads 0
 for {set round 1} {$round <= 3} {incr round} {
-    lassign [size_buffers] changed early
-    foreach name $early {
-        set pin [[$block findInst $name] findITerm clk]
-        if {[string match sram_clock_trim_* [[last_buffer $name] getName]]} {
-            puts "sram trim: $name stays early behind its added buffer"
-            continue
-        }
-        set box [$pin getBBox]
-        set dbu [$block getDbUnitsPerMicron]
-        set pad [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [[$pin getNet] getName] \
-                     -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-                                    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
-                     -buffer_name sram_clock_trim_$pads -net_name sram_clock_trim_$pads]
-        lappend changed [$block findInst [get_full_name $pad]]
-        puts "sram trim: $name gets a buffer more beside its clock pin"
-        incr pads
-    }
+    set changed [size_buffers [expr {$round < 3}]]
     if {[llength $changed] == 0} break
     reroute $changed
 }
