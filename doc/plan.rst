@@ -1242,6 +1242,34 @@ reserve of 73 um2. The locked limits add goals on the workload run's rates:
 ``twoway_mix_tx_throughput_pct`` at least 99 both ways, where the ACK frames
 that the peer's traffic calls for take PCS cycles that the figures leave out.
 
+RTL freeze of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's RTL is frozen at commit 6c41a0c. After it, an RTL change of
+the derivative needs a reason from a report, a review or a failing test. The
+frozen RTL synthesizes to 49,621 cells, 17,063 of them registers, and its scan
+netlist holds 8,743.1 um2 of cells beside 22,822.8 um2 of SRAMs. At 46%
+starting utilization that is a core of 68,621 um2, and at 1.25 times as tall
+as wide its width rounds to 4,339 sites of 0.054 um and its height to 1,085
+rows of 0.27 um. A margin of 2.16 um on each side gives the die:
+
+=================== ==============================
+Item                Value
+=================== ==============================
+die                 238.626 x 297.270 um
+die_area_um2        70,936.4
+core                234.306 x 292.950 um
+core_area_um2       68,639.9
+=================== ==============================
+
+The derivative's layout settings set this outline directly, and its scan
+netlist and SRAMs take 46.00% of the core. The locked limits of the derivative
+do not hold the outline yet, so its sign-off configuration carries the bound
+on ``die_area_um2`` (70,935 to 70,937 um2), which the floorplan check in CI
+also reads. The derivative's RTL has not changed since its first synthesis, so
+the first full pass already ran at this outline, and the layout was made
+again there with the final grid and clock settings.
+
 .. include:: plan_tx.rst
 
 .. include:: plan_rx.rst
