@@ -18,14 +18,16 @@ proc port_cone {ports direction} {
     }]
 }
 
-# collect the lane ports of each edge and the height of their pins
-# A data bit belongs to lane bit/64 and a per-lane control bit to its lane. Handshakes and slot fields are
-# left out, since pcs_tx_ready alone reaches every T3 register.
+# collect the data ports of each edge and the height of their pins
+# A data bit belongs to lane bit/64. Handshakes and slot fields are left out, since pcs_tx_ready alone
+# reaches every T3 register, and so are the per-lane control bits: one clock gate drives the sixteen
+# registers behind pcs_tx_ctl, and held beside their pins along the whole edge they took the latest
+# branch of the tree to 310 ps, 33 ps after the mean.
 set windows {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
-    if {![regexp {^(mac|pcs|fec)_(tx|rx)_(data|ctl)\[(\d+)\]$} $name -> side direction field bit]} continue
-    set key [expr {$side eq "mac" ? "west" : "east"}],$direction,[expr {$field eq "data" ? $bit / 64 : $bit}]
+    if {![regexp {^(mac|pcs|fec)_(tx|rx)_data\[(\d+)\]$} $name -> side direction bit]} continue
+    set key [expr {$side eq "mac" ? "west" : "east"}],$direction,[expr {$bit / 64}]
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     if {![dict exists $windows $key]} {
