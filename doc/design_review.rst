@@ -360,8 +360,10 @@ reset alone.
      - As in the released floorplan, the multiplexed read data of the two
        western pairs runs east on M6 over the upper SRAM row (512 of its 1,312
        tracks), and only the eastern pairs' data enters the TX band.
-     - the floorplan check on the derivative's layout, and the global route of
-       that layout
+     - the floorplan check on the derivative's layout (runs 030 and 031, and
+       CI), and the global route of that layout (run 031), which shows the
+       western data taking the TX band instead: open, listed in
+       ``signoff/pending``
    * - V2
      - The plan kept the two-row start but gave the bound of a one-row start,
        L + n - 1 <= 512. Frames of 73 rows at L = 440 then wait a cycle in
@@ -384,7 +386,8 @@ reset alone.
        and the released RTL synthesizes to the same netlist as before.
      - CI's comparison of the synthesized netlists of releases 1.0 and 1.1
        with their recorded checksums; the rebuild of the released layouts
-       against their recorded DEF checksums (``make signoff``)
+       against their recorded DEF checksums (``make signoff``; run 031 at
+       the derivative's commit)
    * - V4
      - The block width left out the frame table. The upper SRAM row with the
        table is 182 um wide, so the strip beside it at the east edge is about
@@ -392,7 +395,8 @@ reset alone.
      - minor
      - The plan gives the strips with the frame table: 30 um west, about
        22 um east of the upper row and 31 um east of the lower row.
-     - the floorplan check on the derivative's layout
+     - the floorplan check on the derivative's layout (runs 030 and 031, and
+       CI: strips of 30.00 um west and 22.19 um east)
 
 The review of the plan with the ACK at R1 and the two-row start (rows D1 to D5)
 also found sound, among others: an ACK taken at R1 rests on the same trusted

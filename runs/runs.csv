@@ -18,3 +18,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 026,final,60.7,0.0,8.6,,0,9579,,hold repair on global routes with margins from the estimate table; trial layout of release 1.2's netlist (hold_trial) with hold-fix 4.44% against 6.05% for a control with the release flow; standalone-timer figures; the clock-tree check fails at SS as in the control; no sign-off run
 027,final,59.1,0.0,8.9,,0,9568,60042,release 1.3 from clean checkouts of e8c94b4 and f9ce34a: the three layouts equal their recorded DEF checksums; make signoff gives SIGNOFF OPEN on release 1.3 (29 passed; TT setup goal open) and SIGNOFF PASS on releases 1.0 and 1.2; the release run of 1.3 fails on that goal alone; own scripts pass on all three layouts
 028,final,59.1,0.0,9.1,,0,9569,60046,release 1.3 (commit 42d36c1): recovery rounds 5 and 6 split the long net of the worst TT path with 2 buffers and lengthen 2 port-input delay cells; setup TT func 201.7 ps against release 1.2 197.1; whole run with the record SIGNOFF PASS (29); release run SIGNOFF PASS as a release (30); make signoff from a clean checkout SIGNOFF PASS on releases 1.3 1.2 and 1.0 with own scripts passing; the first layout of e8c94b4 withdrawn
+029,synthesis,,,,,,,49621,tarazed_llr_512 RTL from one source with the released block under a define; released netlists of releases 1.0 and 1.1 unchanged (recorded checksums); derivative workload figures all 100; coverage 100/98.9%; mutants 30/30 20/20 at default and seed 1 and 29/30 19/20 at seed 3; cells are the first synthesis
+030,final,68.9,0.0,5.5,,0,10218,66919,tarazed_llr_512 first full pass (layout of 297a5e6 with an uncommitted placement hook); whole run SIGNOFF FAIL with 27 passed and ir (VSS 2.07%) and record failed; own scripts: skew 84.4 ps at SS and five SRAMs under 40 ps ahead; hold-fix 5.21%
