@@ -49,6 +49,15 @@ export CORRIDOR_REACH = 130
 # um wide along their edge, at the height of their pins.
 export RANK_WIDTH = 15.0
 
+# T2 of the lowest lanes
+# Global placement holds T2's register group 0 (lanes 0 and 1) in the west strip from the height of lane 2
+# upwards, in a box sized for its cells at TX_RANK_DENSITY, so that its beat crosses the SRAM block above
+# the read data of lanes 0 and 1 (tx_ranks.tcl). At the placement density of 0.5 the box left too few
+# horizontal tracks for the 256 wires that enter and leave it (79 tracks over at global routing against 69
+# at 0.25, beside the upper row).
+export TX_RANK_T2 = 0 2
+export TX_RANK_DENSITY = 0.25
+
 # clock tree
 # The sinks reach about 410 um from the clock pins, against 330 um in the released block, and an LVT tree
 # took the latest registers to 351 ps at SS. SLVT buffers are about a seventh faster.

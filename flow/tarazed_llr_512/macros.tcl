@@ -200,5 +200,8 @@ puts [format "macros: cells from %.3f to %.3f um held to %s%% for global placeme
 # hold the port ranks to the strips
 source $::env(BLOCK_FLOW_DIR)/port_ranks.tcl
 
+# hold T1 and T2 of the lanes beside the SRAM block in the TX band
+source $::env(BLOCK_FLOW_DIR)/tx_ranks.tcl
+
 # hold the western capture ranks with their lanes and route their read data
 source $::env(BLOCK_FLOW_DIR)/read_corridor.tcl
