@@ -38,6 +38,86 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
+# route again the nets through edges over the adjusted capacity
+# Global routing stops with single tracks over the adjusted capacity on a few gcell edges, all with free
+# tracks, and taking a net again without a change reroutes it the same way. Each round moves the cell of
+# each net through such an edge that lies nearest to it across the edge's direction, up or down and east
+# or west in turn, by about a gcell and by one more every four rounds, legalizes the moved cells, and lets
+# the incremental router take the nets again with the congestion of all others in view. Clock nets,
+# fixed cells and the SRAMs stay. The rounds end when no edge is over or after REROUTE_ROUNDS.
+set reroute_rounds [expr {[info exists ::env(REROUTE_ROUNDS)] ? $::env(REROUTE_ROUNDS) : 0}]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+# The router keeps its markers from one route to the next and writes the old ones again when a route
+# leaves none, so they are cleared before each route.
+proc route_edges_over {report} {
+    set block [ord::get_db_block]
+    set category [$block findMarkerCategory "Global route"]
+    if {$category ne "NULL"} {
+        odb::dbMarkerCategory_destroy $category
+    }
+    global_route -end_incremental -congestion_report_file $report
+    set category [$block findMarkerCategory "Global route"]
+    if {$category eq "NULL" || [$category getMarkerCount] == 0} {
+        return {}
+    }
+    set file [open $report]
+    set edges [regexp -all -inline {violation type: (\w+) congestion\n\tsrcs: ([^\n]*)\n[^\n]*\n\tbbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} [read $file]]
+    close $file
+    if {[llength $edges] != 7 * [$category getMarkerCount]} {
+        error "reroute: $report lists [expr {[llength $edges] / 7}] edges, the router [$category getMarkerCount]"
+    }
+    return $edges
+}
+
+if {$reroute_rounds > 0} {
+    global_route -start_incremental
+    set edges [route_edges_over $::env(REPORTS_DIR)/congestion_reroute_0.rpt]
+    for {set round 1} {$round <= $reroute_rounds && [llength $edges] > 0} {incr round} {
+        global_route -start_incremental
+        set moved {}
+        set sign [expr {$round % 2 ? 1 : -1}]
+        set reach [expr {$sign * (1 + ($round - 1) / 4)}]
+        foreach {- direction sources x1 y1 x2 y2} $edges {
+            set x [expr {round(($x1 + $x2) / 2 * $dbu)}]
+            set y [expr {round(($y1 + $y2) / 2 * $dbu)}]
+            foreach source $sources {
+                set net [$block findNet [string range $source 4 end]]
+                if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+                set nearest ""
+                set best 0
+                foreach iterm [$net getITerms] {
+                    set inst [$iterm getInst]
+                    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock] || [dict exists $moved $inst]} continue
+                    lassign [$inst getLocation] cell_x cell_y
+                    set distance [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
+                    if {$nearest eq "" || $distance < $best} {
+                        set nearest $inst
+                        set best $distance
+                    }
+                }
+                if {$nearest eq ""} continue
+                lassign [$nearest getLocation] cell_x cell_y
+                if {$direction eq "Horizontal"} {
+                    $nearest setLocation $cell_x [expr {$cell_y + $reach * 2 * $row_height}]
+                } else {
+                    $nearest setLocation [expr {$cell_x + $reach * 10 * $site_width}] $cell_y
+                }
+                dict set moved $nearest 1
+            }
+        }
+        detailed_placement
+        set count [expr {[llength $edges] / 7}]
+        set edges [route_edges_over $::env(REPORTS_DIR)/congestion_reroute_$round.rpt]
+        puts "reroute: round $round moved [dict size $moved] cells beside $count edges,\
+              [expr {[llength $edges] / 7}] edges over after it"
+    }
+    puts "reroute: [expr {[llength $edges] / 7}] gcell edges over the adjusted capacity at the end"
+}
+
 # repair antennas on the new routes
 repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
 check_placement -verbose

@@ -113,6 +113,12 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hold_trial/global_route_post.tcl
 export HOLD_SLACK_MARGIN = 10
 export PORT_HOLD_EXTRA = 3
 
+# After the repairs the stage moves a cell of each net through a gcell edge over the adjusted capacity and
+# routes the net again, in rounds, until no edge is over. The closing layout's route ended 25 tracks over,
+# the repairs left 12, and the rounds took 32 to clear them, the last edge at the west side of the upper
+# SRAM row, where T1's write data enters the block.
+export REROUTE_ROUNDS = 32
+
 # post-route ECO
 # Sign-off read the hold of the fec_rx_data port inputs at FF 4.2 ps under the ECO's extraction on the
 # derivative's layout (+3.9 against +8.1 ps), so the ECO keeps 12 ps.
