@@ -105,18 +105,18 @@ export SRAM_TRIM_SKEW = 72
 # hold repair on global routes
 # Each margin is the post-route ECO's 8 ps plus the 95th percentile of the global-route estimate's hold
 # slack minus the extracted one, at FF in the worse mode, with estimates that follow the extraction rules
-# (make hold-table), rounded up. On two layouts of run 035 and one of run 033 the endpoints but the port
-# inputs read 1.9, 2.0 and 1.8 ps, so they take 10 ps, and the port inputs 2.7, 2.9 and 4.8 ps, so they
-# take 13 ps, 3 ps more.
+# (make hold-table), rounded up, the largest over the layouts measured. On two layouts of run 035, one of
+# run 033 and two of run 037 the endpoints but the port inputs read 1.8 to 2.0 ps, so they take 10 ps, and
+# the port inputs 2.7 to 5.4 ps, so they take 14 ps, 4 ps more.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hold_trial/global_route_post.tcl
 export HOLD_SLACK_MARGIN = 10
-export PORT_HOLD_EXTRA = 3
+export PORT_HOLD_EXTRA = 4
 
 # After the repairs the stage moves a cell of each net through a gcell edge over the adjusted capacity and
-# routes the net again, in rounds, until no edge is over. The closing layout's route ended 25 tracks over,
-# the repairs left 12, and the rounds took 32 to clear them, the last edge at the west side of the upper
-# SRAM row, where T1's write data enters the block.
+# routes the net again, in rounds, until no edge is over. On the layouts of run 037 the route ended 25
+# tracks over, the repairs left 10 or 12, and the rounds took 17 or 32 to clear them, the last edge at the
+# west side of the upper SRAM row, where T1's write data enters the block.
 export REROUTE_ROUNDS = 32
 
 # post-route ECO
