@@ -1110,8 +1110,8 @@ The wires between the block and the TX band need these tracks:
   13.2 um offers 205 M6 tracks. The M6 straps, two of 0.288 um in every
   10.8 um, take about 6% of them, and global routing keeps 25% back, which
   leaves about 145. The lane's 64 read bits and, in the lowest lanes, about 65
-  wires from T1 to T3 take about 129, 89% of what global routing may use and
-  two thirds of the tracks. This is where global routing of the closing layout
+  wires of the beat from T2 to T3 take about 129, 89% of what global routing
+  may use and two thirds of the tracks. This is where global routing of the closing layout
   ends over its adjusted capacity (36 of 48 gcell edges, run 035).
 * The lower bank's read data climbs on M5 and M7, which the SRAMs leave free,
   about 90 um to the eastern multiplexers and up to 105 um to the western ones.
@@ -1134,6 +1134,245 @@ take the remaining 52 um along the north side, where the RX beat takes 56%.
 Pins keep the released sides, layers and lane order, spread over the longer
 edges: 2,091 pins on 294 um put a pin every 141 nm and each layer a pin every
 281 nm, one in 5.9 M4 tracks and one in 4.4 M6 tracks.
+
+Lanes and channels of the closing layout
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The tables below are measured on the closing layout of run 035 (DEF
+``41f5ad9``). The placement regions are gone once the cells are placed, so
+each lane's boxes are taken from its cells. The port ranks are the cells on
+the paths from the lane's 64 ``pcs_tx_data`` pins back to the first register
+(64 T3 main registers, 64 port buffers and 64 inverters). The capture cells
+are the lane's 128 skid registers (``g_skid`` head and tail, found by name)
+and the 64 gates between its read nets and them, traced forward from the
+multiplexers. A multiplexer is a cell that reads one of the lane's SRAM read
+pins, and the read bits are the nets after it. A lane's band runs between the
+midpoints to the neighbouring lanes' TX pin windows, and lane 0's from the
+die's bottom edge, since the router also uses the 2.16 um below the core.
+
+.. list-table:: Lanes 0 to 7 on the closing layout, y in um, made by scripts/lane_map.py and scripts/block_tracks.py
+   :header-rows: 1
+
+   * - Lane
+     - TX pins
+     - Port ranks
+     - Capture cells
+     - Multiplexers
+     - Read bits on M6
+     - M6 wires at x 127.4 um (read bits, T2 to T3, other) of free tracks
+     - East strip, cells and density
+   * - 0
+     - 2.45 to 15.23
+     - 2.2 to 15.4
+     - 2.2 to 14.0
+     - 9.7 to 15.4
+     - 0.3 to 14.4
+     - 74, 64, 5 of 217 (66%)
+     - 142 um2, 36%
+   * - 1
+     - 15.63 to 28.38
+     - 15.9 to 28.6
+     - 15.4 to 26.2
+     - 23.8 to 37.0
+     - 0.3 to 39.6
+     - 60, 58, 1 of 194 (61%)
+     - 144 um2, 37%
+   * - 2
+     - 28.82 to 41.58
+     - 28.9 to 41.9
+     - 28.4 to 41.3
+     - 31.1 to 41.3
+     - 25.0 to 40.7
+     - 58, 27, 0 of 194 (44%)
+     - 143 um2, 37%
+   * - 3
+     - 42.00 to 54.73
+     - 41.9 to 54.8
+     - 41.9 to 55.4
+     - 42.9 to 52.7
+     - 42.1 to 57.9
+     - 52, 11, 0 of 193 (33%)
+     - 142 um2, 36%
+   * - 4
+     - 55.12 to 67.93
+     - 55.1 to 68.0
+     - 55.4 to 68.3
+     - 62.6 to 68.0
+     - 61.4 to 71.2
+     - 61, 2, 1 of 183 (35%)
+     - 144 um2, 37%
+   * - 5
+     - 68.30 to 81.08
+     - 68.3 to 81.3
+     - 68.3 to 81.3
+     - 76.1 to 81.0
+     - 72.1 to 87.9
+     - 75, 3, 3 of 193 (42%)
+     - 145 um2, 37%
+   * - 6
+     - 81.49 to 94.24
+     - 81.8 to 94.2
+     - 81.3 to 94.0
+     - 82.1 to 94.0
+     - 81.4 to 93.7
+     - 75, 21, 9 of 194 (54%)
+     - 142 um2, 36%
+   * - 7
+     - 94.67 to 107.44
+     - 94.8 to 107.5
+     - 94.2 to 107.7
+     - 94.5 to 101.2
+     - 88.5 to 107.8
+     - 57, 31, 2 of 194 (46%)
+     - 144 um2, 37%
+
+The port ranks run from x 220.2 to 221.3 um to the core's edge, but lane 0's
+T3 registers reach in to x 211.8 um. The capture cells stand from x 207.0 um,
+the edge of the SRAM halo, to 220.6 to 222.8 um, so each lane's capture box
+meets its port rank box. One port inverter of lane 5 (``pcs_tx_data[370]``)
+stands at y 144.9 um, 64 um above its pin. Each lane's multiplexers stand in
+its window but for lane 1, whose top 25 stand up to 8.3 um above it, level with
+lane 2. They were inside it after placement and moved in the clock tree
+stage, so the floorplan check, which reads the placed layout, still passes.
+
+A free track is one that no supply strap covers, and global routing may fill
+75% of them. The lowest two bands carry T2's beat to T3 beside their read
+bits, because T2 of lanes 0 and 1 stands in the west strip (its 256 registers
+at x 26.6 um and y 25.6 um at the median). The count is nearly the same at x
+67.2 um over the westernmost pair (138 and 120 wires) and at x 197.6 um over
+the easternmost one (141 and 128), so these bands hold up to 88% of what
+global routing may fill, where global routing of run 035 ends over.
+
+The read bits do not keep to their bands or tracks. Between 74 and 100% of a
+lane's read wire on M6 lies in its own band, and lane 1's bits run anywhere
+from y 0.3 to 39.6 um. A read bit runs on 4 to 8 M6 tracks across the block on
+average (up to 19), and 0 to 6 of a lane's 64 keep one track. The router also
+put 2,835 um of read wire on M6 below the core's bottom edge.
+
+Over the SRAMs, where the macros block M1 to M4, the signal nets land on M6
+through 6,508 M5-M6 vias and 9,418 M6-M7 vias. The western read bits take
+1,275 and 2,515 of them, the eastern pairs' read data 840 and 198, T1's wires
+2,750 and 5,384, and T2's beat 1,009 and 715. Each landing takes about 0.1 um
+of one M6 track, so together they take under 1% of a band's track length, but
+each breaks its track for a straight wire. Over the eastern pairs, which every
+western read bit crosses, the eastern read data lands on 1 to 64 of the M6
+tracks of the bands of lanes 0 to 7 (0 to 33% of the free tracks, most in lane
+7), and all nets but the band's own read bits on 63 to 161 (32 to 83%).
+
+.. list-table:: Western read nets at SS on the SPEF of run 035, without derates, made by scripts/corridor_timing.tcl and scripts/corridor_parasitics.py
+   :header-rows: 1
+
+   * - Net
+     - Wire (from the SRAM pin)
+     - R, C, coupled
+     - Driver slew
+     - Slew at the capture pin
+     - Wire delay
+     - SRAM pin to capture pin
+   * - lane 0, longest, ``BUFx5`` in the westernmost channel
+     - 182 um (285 um)
+     - 2.54 kohm, 34.3 fF, 56%
+     - 126 ps
+     - 173 ps
+     - 42 ps
+     - 170 ps
+   * - lane 1, longest of all
+     - 235 um (351 um)
+     - 3.42 kohm, 38.8 fF, 49%
+     - 141 ps
+     - 217 ps
+     - 58 ps
+     - 223 ps
+   * - lane 7, longest unbuffered, ``AO32x2``
+     - 151 um (227 um)
+     - 2.43 kohm, 24.3 fF, 27%
+     - 174 ps
+     - 194 ps
+     - 31 ps
+     - 133 ps
+   * - all 512
+     - 111 to 235 um (163 to 351 um)
+     - 19.5 to 44.5 fF, 20 to 84%
+     - 63 to 223 ps
+     - 104 to 254 ps
+     - 18 to 58 ps
+     - 104 to 232 ps
+
+The bank multiplexers are ``AO32`` cells as synthesis mapped them, with the
+select on two inputs of the three-input AND and its inverse on the two-input
+AND, not the ``AO22x1`` of the estimates above. A read from an SRAM pin to its
+capture pin takes up to 232 ps against the 190 ps of the estimate (160 ps of
+wire and 30 ps for the multiplexer). The wire over the block takes under 60
+ps, and the rest is the wire down the channel, the multiplexer and the driver,
+which charges 20 to 45 fF. The budget of 683 ps holds, since the worst slack
+into the western skid registers at SS, with derates, is +147.7 ps. Into lanes
+0 to 3 the worst path starts at the bank select register (+169.2 ps), not at
+an SRAM. Every slew stays under the cells' 320 ps limit. The coupling
+capacitance is 20 to 84% of a read bit's total, with medians of 53 to 72% by
+lane, and T1's and T2's wires take a median of 2 to 45% of it, most in lane 1.
+
+The bank select register (``read_upper``, an ``SDFHx4``) stands 8.4 um above
+the block's top over the third channel. Its tree of 103 buffers and
+inverters (8.7 um2, six levels) drives the 3,071 select pins of the
+multiplexers, 23 to 30 cells of it in each channel, with the farthest
+multiplexer 259 um from the register in the westernmost channel.
+
+.. list-table:: Pairs and channels, made by scripts/block_tracks.py and scripts/lane_map.py
+   :header-rows: 1
+
+   * - Pair
+     - Vertical wires across the rows' boundary, of free tracks
+     - Across the block's top
+     - Channel cells (multiplexers, hold buffers, all but taps) on 1,361 um2
+   * - 0
+     - 499 of 1,565 (32%)
+     - 223 of 1,545 (14%)
+     - 29.9, 0.3 and 106.4 um2 (7.8%)
+   * - 1
+     - 549 of 1,575 (35%)
+     - 263 of 1,538 (17%)
+     - 33.6, 0.4 and 68.4 um2 (5.0%)
+   * - 2
+     - 546 of 1,576 (35%)
+     - 509 of 1,533 (33%)
+     - 32.8, 0.1 and 69.6 um2 (5.1%)
+   * - 3
+     - 551 of 1,571 (35%)
+     - 719 of 1,536 (47%)
+     - 32.5, 0.1 and 48.6 um2 (3.6%)
+
+The vertical tracks are M3 in the channel and M5 and M7 over the pair, less
+those under a strap within 2 um of the cut. At the rows' boundary a western
+pair carries the upper bank's 256 read bits down to the lanes' heights and
+T1's write data (227 and 255 wires) on to the lower bank. Its worst cut is
+there, at a third of the tracks, and the channel's M3 is 62% taken. A channel
+holds its multiplexers and, in the westernmost, their 256 drivers (31.1 um2).
+Over the heights of a lane's multiplexers the cells take 13 to 26% of the
+channel's row area. The hold buffers number 1 to 7 a channel.
+
+The east strip beside each lane (x 206.9 to 236.5 um, about 390 um2 a lane)
+holds 142 to 145 um2 of cells, 36 to 37%. The inner 14.5 um, where the capture
+cells stand, is 54 to 58% full, and the port-rank strip 15 to 20%. Lanes 6
+and 7 lie beside the rows' boundary and the upper row's SRAMs, not beside the
+frame table, which starts 23 um above lane 7's band. Their strip is therefore
+29.5 um wide like the others'. The strip beside the frame table (x from
+215.3 um, y 130.3 to 172.3 um) is 16% full.
+
+The 1,024 capture registers and 1,024 T3 registers of lanes 0 to 7 lie 277
+to 401 um from the ``core_clk`` pin (336 and 341 um on average). At SS their
+clock arrives at 286.8 to 299.5 ps (means 290.1 and 291.8 ps), against 291.1
+to 316.3 ps (mean 300.9 ps) at the other 14,893 register clock pins of
+``core_clk`` and 248.6 to 255.2 ps at the 17 SRAMs. The estimate of `Clock
+tree of the derivative`_, 0.55 ps for each um beyond 243 um, would put the
+farthest at 352 ps. The balanced tree holds them about 10 ps ahead of the
+mean, so the 350 ps limit holds with them, and the latest register (316.3 ps)
+lies elsewhere.
+
+To measure another layout, run the scripts on its DEF and SPEF, for example
+``python3 scripts/lane_map.py build/flow512/results/asap7/tarazed_llr_512/base/6_final.def``.
+The timing script reads its inputs from ``NETLIST``, ``SPEF``, ``SDC``
+(``constraints/func.sdc``), ``REPORT`` and ``FLOW_HOME``, with ``sta``, and its
+report is the third input of ``scripts/corridor_parasitics.py``.
 
 Power grid of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
