@@ -20,8 +20,12 @@ specification. They were found while its testbench was brought up (run 029)
 and widened there, and run 032 shows that each still fails on a bad input.
 Rows W1 to W8 come from a review of the derivative's plan after the read data
 corridor moved from the upper SRAM row to the lanes' heights (run 034), by a
-reviewer who worked from the requirements and the plan alone. W6 is answered in the
-plan, W1 and W2 in part; the others are open.
+reviewer who worked from the requirements and the plan alone. They are
+answered in the Design plan from the closing layout of run 035, W6 in section
+Spare cells and the others in section Lanes and channels of the closing
+layout. Three points stay open: the bands of the lowest lanes stay nearly full,
+nothing holds the multiplexers to their lanes after placement, and crosstalk
+on the read bits is not checked.
 
 Every testbench run in the table passes on the RTL of commit f51639d, the
 models pass (``make model``), and the flow runs are those of ``runs/``. The
@@ -450,47 +454,78 @@ reset alone.
        pitch a lane's TX and RX pins take 9.2 or 18.4 um. The lane heights
        that the corridor follows are therefore not derived.
      - serious
-     - The plan now takes the lane pitch, 13.2 um, and the windows of 13.0 um
-       from the pin table of the closing layout; the RX pins lie in the top
-       80 um, not in these windows, and the clock tree's fallback was not
-       needed. A full map of each lane's ranks, capture box and read route is
-       still open.
-     - the pin table (``make pin-table``) and the floorplan check, which holds
-       the multiplexers to the heights that the pins give (run 035)
+     - The plan takes the lane pitch, 13.2 um, and the TX windows of 13.0 um
+       from the pin table. The RX pins lie in the top 80 um, and the clock
+       tree's fallback was not needed. The Design plan, section Lanes and
+       channels of the closing layout, maps lanes 0 to 7 from the closing
+       layout: pins, port rank and capture boxes taken from their cells,
+       multiplexers and the read bits' M6 heights. Every box lies at its
+       lane's pins, but for one port inverter of lane 5. Lane 1's top 25 multiplexers moved up to 8.3 um above its
+       window in the clock tree stage, level with lane 2, and its read bits
+       spread over y 0.3 to 39.6 um. Open: nothing holds the multiplexers to
+       their windows after placement.
+     - ``scripts/lane_map.py`` on the closing layout's DEF (run 035); the
+       floorplan check holds the multiplexers' heights on the placed layout
+       only
    * - W2
      - The plan counts only the 64 read bits of a lane on M6, while the
        lowest lanes' T1 to T3 wires, about 65 a lane, share the band: about
        129 wires on about 174 free tracks, 74%, above the two thirds used
        elsewhere. Vias of the eastern pairs' read data to M7 are not counted.
      - serious
-     - The plan now counts the band: about 145 of 205 M6 tracks are left to
-       global routing, and the read bits and the lowest lanes' T1 to T3 wires
-       take about 129, 89%. The band stays that full; the via stacks are not
-       counted. Open.
-     - global routing of run 035 ends 36 tracks over on M6 over the SRAM
-       rows, which agrees with this finding (``signoff/pending``)
+     - The plan counts each band's M6 wires by kind at three x positions.
+       Lanes 0 and 1 carry 119 to 143 wires, 56 to 65 of them T2's beat to T3
+       (T2 of these lanes stands in the west strip), on 217 and 194 free
+       tracks, up to 88% of what global routing may fill. Lanes 2 to 7 carry
+       63 to 107 where all their read bits pass. Over the SRAMs the nets land on M6 through 6,508 M5-M6 and
+       9,418 M6-M7 vias, 1,038 of them the eastern read data's, which break 1
+       to 64 M6 tracks of a western band over the eastern pairs (0 to 33%).
+       The lowest bands stay that full. Open, as the global-routing miss.
+     - ``scripts/block_tracks.py`` on the closing layout's DEF; global
+       routing of run 035 ends 36 tracks over on M6 over the SRAM rows
+       (``signoff/pending``)
    * - W3
      - The read estimate uses the rate of repeated wire for wires that carry
        no repeater, the worst case is lane 0 (about 290 um), and an
        unbuffered AO22x1 drives about 115 um of M6.
      - minor
-     - open: slew and delay of the western read wires from RC in the plan
-     - sign-off's electrical check passes on the layout (run 035); the
-       westernmost channel's multiplexers drive through a BUFx4 (run 034)
+     - The plan gives each western read net's RC and timing at SS from the
+       SPEF of run 035. Lane 0's longest wire is 182 um (285 um from the SRAM
+       pin), 2.54 kohm and 34.3 fF, with 126 ps at its BUFx5, 173 ps at the
+       capture pin and 42 ps of wire delay. The longest unbuffered one, from
+       an AO32x2 of lane 7, is 151 um, 2.43 kohm and 24.3 fF, with 194 ps at
+       the capture pin and 31 ps of wire. From an SRAM pin to its capture pin
+       a read takes up to 232 ps, 42 ps over the plan's estimate of 190 ps
+       and inside the 683 ps budget (worst slack +147.7 ps). Every slew is
+       under 320 ps.
+     - ``scripts/corridor_timing.tcl`` (sta at SS, ``constraints/func.sdc``)
+       and ``scripts/corridor_parasitics.py``; sign-off's electrical and slack
+       checks pass (run 035)
    * - W4
      - The east strip beside the upper row is about 7 um wide outside the
        port-rank strip, and the capture boxes of lanes 6 and 7 share it with
        the scheduler and the frame table's pins.
      - minor
-     - open: an area check of the east strip for each lane
-     - the layout places and routes clean (run 035)
+     - Beside each of lanes 0 to 7 the east strip is 29.5 um wide, about
+       390 um2, and holds 142 to 145 um2 of cells (36 to 37%). Its inner
+       14.5 um, where the capture cells stand, is 54 to 58% full. Lanes 6 and
+       7 lie beside the rows' boundary and the upper row's SRAMs, 23 um below
+       the frame table, so their strip is as wide as the others'. The strip
+       beside the frame table is 16% full.
+     - ``scripts/lane_map.py`` on the closing layout's DEF; the layout places
+       and routes clean (run 035)
    * - W5
      - About 2,000 capture and T3 registers of lanes 0 to 7 now lie at the
        south end of the east strip, which the plan's clock estimate already
        puts at the 350 ps limit.
      - minor
-     - open: these sinks in the plan's clock estimate
-     - ``core_clk`` insertion 316.3 ps at SS on the closing layout (run 035)
+     - The 2,048 capture and T3 registers of lanes 0 to 7 lie 277 to 401 um
+       from the clock pin. At SS their clock arrives at 286.8 to 299.5 ps,
+       about 10 ps ahead of the mean of the other registers (291.1 to
+       316.3 ps), where the plan's estimate rule gives 352 ps for the
+       farthest. The 350 ps limit holds with them.
+     - ``scripts/corridor_timing.tcl`` at SS; ``core_clk`` insertion 316.3 ps
+       at SS on the closing layout (run 035)
    * - W6
      - The spare-cell reach of about 25 um to the bank multiplexers is out of
        date: the multiplexers of the middle channels lie about 60 um from a
@@ -504,17 +539,32 @@ reset alone.
      - The vertical track count is taken at the top of the block; at the
        boundary of the two rows a western pair carries about 524 wires.
      - minor
-     - open: the count at the worst cut (it still fits by the plan's own
-       figures)
-     - none
+     - Counted on the closing layout: 499 and 549 wires cross the rows'
+       boundary over the two western pairs, 32 and 35% of the free vertical
+       tracks (M3 in the channel, M5 and M7), against 223 and 263 at the
+       block's top. The boundary is the worst cut of a western pair, and its
+       channel's M3 is 62% taken there. The eastern pairs carry 546 and 551
+       there and 509 and 719 (47%) at the top.
+     - ``scripts/block_tracks.py`` on the closing layout's DEF
    * - W8
      - Not covered by the plan: the bank select register's place and
        fan-out over four channels, crosstalk of 64 unrepeated read bits
        beside the TX bits for 160 um, and how full the channels are with the
        multiplexers beside the hold buffers.
      - note
-     - open
-     - none
+     - The bank select register stands 8.4 um above the block over the third
+       channel. A tree of 103 buffers and inverters in six levels drives the
+       3,071 select pins, 23 to 30 of its cells in each channel, and its path
+       is the worst into the skid registers of lanes 0 to 3 at SS
+       (+169.2 ps). The coupled capacitance is 20 to 84% of a western read
+       bit's (medians 53 to 72% by lane), and T1's and T2's wires take a
+       median of up to 45% of it. Sign-off's help names no crosstalk check,
+       so crosstalk on these nets is not checked. Each channel is 3.6 to 7.8%
+       full without taps, the multiplexers 2.2 to 2.5% and the hold buffers
+       under 0.1%. Open: crosstalk.
+     - ``scripts/lane_map.py``, ``scripts/corridor_timing.tcl`` and
+       ``scripts/corridor_parasitics.py`` on the closing layout; no
+       crosstalk check
 
 The review of the plan with the ACK at R1 and the two-row start (rows D1 to D5)
 also found sound, among others: an ACK taken at R1 rests on the same trusted
