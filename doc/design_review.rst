@@ -21,11 +21,12 @@ and widened there, and run 032 shows that each still fails on a bad input.
 Rows W1 to W8 come from a review of the derivative's plan after the read data
 corridor moved from the upper SRAM row to the lanes' heights (run 034), by a
 reviewer who worked from the requirements and the plan alone. They are
-answered in the Design plan from the closing layout of run 035, W6 in section
-Spare cells and the others in section Lanes and channels of the closing
-layout. Three points stay open: the bands of the lowest lanes stay nearly full,
-nothing holds the multiplexers to their lanes after placement, and crosstalk
-on the read bits is not checked.
+answered in the Design plan from release 2.0's layout of run 035, W6 in section
+Spare cells and the others in section Lanes and channels of release 2.0's
+layout. Run 037 then took T2's beat of lanes 0 and 1 out of the two lowest
+bands, and its layout's global routing ends with no edge over. Two points stay
+open: nothing holds the multiplexers to their lanes after placement, and
+crosstalk on the read bits is not checked.
 
 Every testbench run in the table passes on the RTL of commit f51639d, the
 models pass (``make model``), and the flow runs are those of ``runs/``. The
@@ -378,12 +379,13 @@ reset alone.
        capture ranks beside their lanes 301 over, against 108 at the lanes'
        heights with the same settings.
      - the corridor check on the routed layout (``make corridor-wires``, runs
-       034 and 035: 98.8% of the read data's horizontal wire on M6 over and
-       beside the SRAM rows, none above the block) and the floorplan check (the
-       multiplexers at their lanes' heights, CI); global routing of the closing
-       layout still ends 48 tracks over the adjusted capacity (run 035), open,
-       listed in ``signoff/pending``; the changed answer has had no independent
-       review
+       034, 035 and 037: 98.8% and 99.1% of the read data's horizontal wire on
+       M6 over and beside the SRAM rows, none above the block) and the
+       floorplan check (the multiplexers at their lanes' heights, CI); global
+       routing of run 035's layout ended 48 tracks over the adjusted capacity,
+       and of run 037's, with T2 of lanes 0 and 1 held off those lanes' bands
+       and rerouting rounds at the end of the stage, with no edge over; rows
+       W1 to W8 review the changed plan
    * - V2
      - The plan kept the two-row start but gave the bound of a one-row start,
        L + n - 1 <= 512. Frames of 73 rows at L = 440 then wait a cycle in
@@ -457,14 +459,14 @@ reset alone.
      - The plan takes the lane pitch, 13.2 um, and the TX windows of 13.0 um
        from the pin table. The RX pins lie in the top 80 um, and the clock
        tree's fallback was not needed. The Design plan, section Lanes and
-       channels of the closing layout, maps lanes 0 to 7 from the closing
+       channels of release 2.0's layout, maps lanes 0 to 7 from that
        layout: pins, port rank and capture boxes taken from their cells,
        multiplexers and the read bits' M6 heights. Every box lies at its
        lane's pins, but for one port inverter of lane 5. Lane 1's top 25 multiplexers moved up to 8.3 um above its
        window in the clock tree stage, level with lane 2, and its read bits
        spread over y 0.3 to 39.6 um. Open: nothing holds the multiplexers to
        their windows after placement.
-     - ``scripts/lane_map.py`` on the closing layout's DEF (run 035); the
+     - ``scripts/lane_map.py`` on release 2.0's DEF (run 035); the
        floorplan check holds the multiplexers' heights on the placed layout
        only
    * - W2
@@ -480,10 +482,14 @@ reset alone.
        63 to 107 where all their read bits pass. Over the SRAMs the nets land on M6 through 6,508 M5-M6 and
        9,418 M6-M7 vias, 1,038 of them the eastern read data's, which break 1
        to 64 M6 tracks of a western band over the eastern pairs (0 to 33%).
-       The lowest bands stay that full. Open, as the global-routing miss.
-     - ``scripts/block_tracks.py`` on the closing layout's DEF; global
-       routing of run 035 ends 36 tracks over on M6 over the SRAM rows
-       (``signoff/pending``)
+       Run 037 holds T2's register group of lanes 0 and 1 from lane 2's
+       height upwards, and the two lowest bands then carry 83 and 107 wires at
+       x 150 um (64 and 82% of the about 130 tracks that global routing may
+       use there), lanes 2 to 4 at most 90 (Design plan, section Floorplan of
+       the derivative).
+     - ``scripts/block_tracks.py`` on release 2.0's DEF (run 035); global
+       routing of run 035 ended 36 tracks over on M6 over the SRAM rows, and
+       of run 037 with no edge over
    * - W3
      - The read estimate uses the rate of repeated wire for wires that carry
        no repeater, the worst case is lane 0 (about 290 um), and an
@@ -512,7 +518,7 @@ reset alone.
        7 lie beside the rows' boundary and the upper row's SRAMs, 23 um below
        the frame table, so their strip is as wide as the others'. The strip
        beside the frame table is 16% full.
-     - ``scripts/lane_map.py`` on the closing layout's DEF; the layout places
+     - ``scripts/lane_map.py`` on release 2.0's DEF (run 035); the layout places
        and routes clean (run 035)
    * - W5
      - About 2,000 capture and T3 registers of lanes 0 to 7 now lie at the
@@ -525,7 +531,7 @@ reset alone.
        316.3 ps), where the plan's estimate rule gives 352 ps for the
        farthest. The 350 ps limit holds with them.
      - ``scripts/corridor_timing.tcl`` at SS; ``core_clk`` insertion 316.3 ps
-       at SS on the closing layout (run 035)
+       at SS on release 2.0's layout (run 035)
    * - W6
      - The spare-cell reach of about 25 um to the bank multiplexers is out of
        date: the multiplexers of the middle channels lie about 60 um from a
@@ -534,18 +540,18 @@ reset alone.
      - The plan now gives the reach inside the block: the replay buffer's
        cells there stand 29.8 um from a group at the median and 74.1 um at
        most. No groups stand in the channels.
-     - the closing layout's DEF (run 035)
+     - release 2.0's DEF (run 035)
    * - W7
      - The vertical track count is taken at the top of the block; at the
        boundary of the two rows a western pair carries about 524 wires.
      - minor
-     - Counted on the closing layout: 499 and 549 wires cross the rows'
+     - Counted on release 2.0's layout (run 035): 499 and 549 wires cross the rows'
        boundary over the two western pairs, 32 and 35% of the free vertical
        tracks (M3 in the channel, M5 and M7), against 223 and 263 at the
        block's top. The boundary is the worst cut of a western pair, and its
        channel's M3 is 62% taken there. The eastern pairs carry 546 and 551
        there and 509 and 719 (47%) at the top.
-     - ``scripts/block_tracks.py`` on the closing layout's DEF
+     - ``scripts/block_tracks.py`` on release 2.0's DEF (run 035)
    * - W8
      - Not covered by the plan: the bank select register's place and
        fan-out over four channels, crosstalk of 64 unrepeated read bits
@@ -563,7 +569,7 @@ reset alone.
        full without taps, the multiplexers 2.2 to 2.5% and the hold buffers
        under 0.1%. Open: crosstalk.
      - ``scripts/lane_map.py``, ``scripts/corridor_timing.tcl`` and
-       ``scripts/corridor_parasitics.py`` on the closing layout; no
+       ``scripts/corridor_parasitics.py`` on release 2.0's layout (run 035); no
        crosstalk check
 
 The review of the plan with the ACK at R1 and the two-row start (rows D1 to D5)

@@ -1092,7 +1092,7 @@ registers in the east strip. The bank multiplexers of the two western pairs
 therefore stand in their channel level with their lane's PCS pins, 13.2 um of
 channel for each lane. That is the pitch of the lanes' PCS TX pins, which fill
 windows of 13.0 um from 2.27 to 107.44 um (integration guide, section Outline
-and pins, from the closing layout's DEF); the RX pins lie in the top 80 um of the
+and pins, from release 2.0's DEF, whose pins run 037 keeps); the RX pins lie in the top 80 um of the
 edge. The clock tree's fallback of higher lane windows was not needed, since
 ``core_clk`` reached its latest register in 316.3 ps at SS (run 035). Each
 lane's read bits run straight east over the
@@ -1108,11 +1108,29 @@ The wires between the block and the TX band need these tracks:
 
 * Over the SRAM block, M6 is the only horizontal signal layer. A lane's
   13.2 um offers 205 M6 tracks. The M6 straps, two of 0.288 um in every
-  10.8 um, take about 6% of them, and global routing keeps 25% back, which
-  leaves about 145. The lane's 64 read bits and, in the lowest lanes, about 65
-  wires of the beat from T2 to T3 take about 129, 89% of what global routing
-  may use and two thirds of the tracks. This is where global routing of the closing layout
-  ends over its adjusted capacity (36 of 48 gcell edges, run 035).
+  10.8 um, take about 6% of them, and global routing keeps 25% back. It counts
+  whole tracks on each gcell edge of 0.57 um, 6 of 8.9 and 3 beside a strap,
+  which leaves it about 130. The lane's 64 read bits take half of them. T2's
+  beat of lanes 0 and 1 must not run beside them: left free, T2's register
+  group 0 stood in the west strip at those lanes' height, and its beat took
+  their bands to 88 and 99% (run 037). The group therefore stands in the west
+  strip from the height of lane 2 upwards, and its beat crosses the block in
+  lanes 2 to 4, which carry 63 to 82% with it. The other groups of T1 and T2
+  whose lanes lie beside the block need no box.
+* T1's write multiplexers of the western pairs stand beside T0 in the west
+  strip, since T0's registers feed them directly, and their 512 write bits
+  cross SRAM 0 on M6, those of SRAMs 2 and 3 also SRAMs 1 and 2, to the pin
+  channels. SRAM 0's M6, about 1,690 tracks over its 172 um, carries about
+  1,000 wires. Boxes that held the multiplexers at chosen heights, in the
+  TX band or against the block, moved the crowding rather than removing it
+  (run 037).
+* Global routing ends its first route with single tracks over the adjusted
+  capacity on a few gcell edges, all with free tracks, and does not go on.
+  After the repairs at global routing, the stage moves the cell nearest to
+  each such edge of each net through it by about a gcell and routes the net
+  again, in rounds, until no edge is over: on the closing layout 25 edges
+  after the first route, 10 after the repairs, and none after 17 rounds that
+  moved 497 cells by up to 2.7 um (run 037).
 * The lower bank's read data climbs on M5 and M7, which the SRAMs leave free,
   about 90 um to the eastern multiplexers and up to 105 um to the western ones.
   A pair with its channel is 43.4 um wide and offers 905 M5 and 679 M7 tracks.
@@ -1135,11 +1153,13 @@ Pins keep the released sides, layers and lane order, spread over the longer
 edges: 2,091 pins on 294 um put a pin every 141 nm and each layer a pin every
 281 nm, one in 5.9 M4 tracks and one in 4.4 M6 tracks.
 
-Lanes and channels of the closing layout
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+Lanes and channels of release 2.0's layout
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The tables below are measured on the closing layout of run 035 (DEF
-``41f5ad9``). The placement regions are gone once the cells are placed, so
+The tables below are measured on release 2.0's layout of run 035 (DEF
+``41f5ad9``), before T2's register group of lanes 0 and 1 was held from lane
+2's height upwards (run 037), which took most of T2's beat out of the two
+lowest bands. The placement regions are gone once the cells are placed, so
 each lane's boxes are taken from its cells. The port ranks are the cells on
 the paths from the lane's 64 ``pcs_tx_data`` pins back to the first register
 (64 T3 main registers, 64 port buffers and 64 inverters). The capture cells
@@ -1150,7 +1170,7 @@ pins, and the read bits are the nets after it. A lane's band runs between the
 midpoints to the neighbouring lanes' TX pin windows, and lane 0's from the
 die's bottom edge, since the router also uses the 2.16 um below the core.
 
-.. list-table:: Lanes 0 to 7 on the closing layout, y in um, made by scripts/lane_map.py and scripts/block_tracks.py
+.. list-table:: Lanes 0 to 7 on release 2.0's layout, y in um, made by scripts/lane_map.py and scripts/block_tracks.py
    :header-rows: 1
 
    * - Lane
@@ -1499,8 +1519,8 @@ inside the 80 ps limit on a new layout, the registers must come within about
      - Before the tree is built, each gate's registers are halved along the
        longer side until a group spans at most 40 um, or holds fewer than 16
        registers. Each group gets a copy of the gate at its centre, on the
-       same clock, enable and test enable: the 147 gates became 294 on the
-       closing layout.
+       same clock, enable and test enable: the 147 gates became 294 on
+       release 2.0's layout (run 035).
    * - The builder's first levels split the core into a western branch (west
        strip and the lower row's west end), a northern one (TX band, RX band
        and CSR block) and an eastern one. It left the western and eastern
@@ -1508,8 +1528,8 @@ inside the 80 ps limit on a new layout, the registers must come within about
        the northern one, whatever skew bound it was given.
      - Down to six levels, each branch is delayed at its input by the tree's
        own SLVT buffers until the mean arrival of its registers meets that of
-       its latest sibling. On the closing layout 12 branches took one buffer
-       each.
+       its latest sibling. On release 2.0's layout 12 branches took one buffer
+       each (run 035).
    * - Hung on the register tree, the SRAM clock buffers loaded the trunks
        that run down the strips beside the block, and took the port registers
        below them up to 30 ps later.
@@ -1625,7 +1645,7 @@ The spares are meant to take 1 to 2% of the standard-cell area. A pitch of
 half the diagonal of a grid square, from a group, so a fix of a few gates and a
 register finds them within that reach. A larger fix takes the neighbouring
 groups, 14 um away. The grid leaves the SRAM block out, so the cells in the pin channels, the bank
-multiplexers among them, lie farther from a group: on the closing layout the
+multiplexers among them, lie farther from a group: on release 2.0's layout the
 1,466 cells of the replay buffer inside the block stand 29.8 um from the
 nearest group at the median and 74.1 um at most (run 035). The spares add 0.5% to
 the density of the area that they cover (131.9 um2 on about 26,000 um2), where

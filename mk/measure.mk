@@ -130,11 +130,13 @@ pin-table:
 	@mkdir -p $(MEASURE_REPORTS)
 	python3 $(PROJECT_DIR)/scripts/pin_table.py $(MEASURE_RESULTS)/6_final.def | tee $(MEASURE_REPORTS)/pin_table.rst
 
-# use of the routing tracks on each layer, with the gcells where global routing ended over capacity
+# use of the routing tracks on each layer, with the gcells of a global route's congestion report; an
+# empty CONGESTION_REPORT draws none, as for a stage that ended with no edge over
 CONGESTION_PICTURE ?= $(PROJECT_DIR)/doc/congestion$(if $(BLOCK_SUFFIX),_$(BLOCK_SUFFIX)).png
+CONGESTION_REPORT ?= $(FLOW_BUILD)/reports/asap7/$(TOP)/base/congestion.rpt
 congestion-picture:
 	python3 $(PROJECT_DIR)/scripts/congestion_picture.py $(MEASURE_RESULTS)/6_final.def $(CONGESTION_PICTURE) \
-	    --report $(FLOW_BUILD)/reports/asap7/$(TOP)/base/congestion.rpt
+	    $(if $(CONGESTION_REPORT),--report $(CONGESTION_REPORT))
 
 # where the western pairs' read data runs on the derivative's routed layout; it fails when M6 over the
 # SRAM rows and the strip east of them carries less than CORRIDOR_MIN_SHARE percent of its horizontal wire
