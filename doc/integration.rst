@@ -40,9 +40,11 @@ any one drops into the same place at the chip.
      - 0x4C4C5202
      - stop at 0xFFFFFFFF
 
-Release 2.0 (commit ec2c904, ``ID`` 0x4C4C5301) is the 512-row derivative,
-``tarazed_llr_512``, with its own outline, pins spread over longer edges and
-clock trees; section 512-row derivative describes it.
+Releases 2.0 (commit ec2c904) and 2.1 (commit ec81a67), both with ``ID``
+0x4C4C5301, are the 512-row derivative, ``tarazed_llr_512``, with its own
+outline, pins spread over longer edges and clock trees; section 512-row
+derivative describes it. Release 2.1 has release 2.0's RTL, outline and pins on
+a new layout and replaces it.
 
 Software tells the releases of ``tarazed_llr`` apart by reading ``ID``. In release 1.1 an increment
 that would take a counter past 0xFFFFFFFF leaves it at 0xFFFFFFFF until a
@@ -711,11 +713,11 @@ modes, port budgets and latencies are those of release 1.3, and every section
 above applies to it except where this one says otherwise. The Interface
 specification, section 512-row derivative, specifies it.
 
-Release 2.0 is the derivative. Its figures below are from run 035 on the
-closing layout of commit ec2c904 (DEF ``41f5ad9``), and the pin tables are from
-the same DEF (``make pin-table BLOCK=tarazed_llr_512``). The sign-off command
-passes on it, but the project does not count it as signed off while global
-routing ends over its adjusted capacity (README, section 512-row derivative).
+Release 2.1 is the derivative's signed-off layout. Its figures below are from
+run 037 on the closing layout of release 2.1 (DEF ``3ddb7f3``), and the pin
+tables are from release 2.0's DEF (``make pin-table BLOCK=tarazed_llr_512``),
+whose pins release 2.1 keeps unchanged. Release 2.0's layout, which the project
+does not count as signed off, differs in placement and routing alone.
 The SRAM timing, power and IR figures rest on the typical-only SRAM views and
 are estimates.
 
@@ -754,16 +756,16 @@ What differs from release 1.3
      - 32 of 533 or 534 flops
    * - ``core_clk`` insertion delay at SS
      - 250.4 ps
-     - 316.3 ps
+     - 321.6 ps
    * - power at TT, workload run
      - 101.75 mW
-     - 177.8 mW
+     - 177.9 mW
    * - static IR drop
      - 1.50% on ``VDD``
-     - 0.96% on ``VDD``, 0.94% on ``VSS``
+     - 0.90% on ``VDD``, 0.94% on ``VSS``
    * - hold-fix cells
      - 4.48% of 9,568.5 um2
-     - 5.19% of 10,385.8 um2
+     - 5.74% of 10,383.5 um2
    * - spare cells
      - none
      - 133 groups of 8 cells
@@ -773,8 +775,8 @@ You instantiate it as in section Instantiating the block, with the module name
 as in release 1.3. Software must read bits 15:8 of ``ID`` (0x52 for
 ``tarazed_llr``, 0x53 for the derivative) before it sizes ``RETRY_WINDOW`` or
 reads ``STATUS``, because the two blocks place the ``STATUS`` fields
-differently. The clocks reach the registers about 65 ps later than in release
-1.3 (``core_clk`` at 316.3 ps and ``cfg_clk`` at 330.8 ps at SS), and the Liberty views carry the insertion
+differently. The clocks reach the registers about 70 ps later than in release
+1.3 (``core_clk`` at 321.6 ps and ``cfg_clk`` at 329.7 ps at SS), and the Liberty views carry the insertion
 delay, so balance the chip's tree to them as in section Clocks.
 
 Rows and rate
@@ -976,15 +978,15 @@ against 41.5 mW in release 1.3.
      - ``tarazed_llr_512`` (mW)
    * - workload run, sign-off's power check
      - 101.75
-     - 177.8, 133.1 of it in the SRAMs
+     - 177.9, 133.1 of it in the SRAMs
    * - busiest window of the workload run (``make power``)
      - 120.07
-     - 194.6
+     - 195.0
    * - idle, link up with idles and the peer's ACKs alone (``make power``)
      - 79.68
-     - 145.2
+     - 144.6
 
-The static IR drop reads 0.96% on ``VDD`` and 0.94% on ``VSS`` (6.7 and 6.6 mV)
+The static IR drop reads 0.90% on ``VDD`` and 0.94% on ``VSS`` (6.3 and 6.6 mV)
 from the M9 pins, against the limit of 2% on each rail, with the standard
 cells' power from the workload run. The drop in the chip grid down to the M9
 pins comes on top of it, as for the released block.
