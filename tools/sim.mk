@@ -55,9 +55,7 @@ xcheck-netlist-selftest: xcheck-netlist
 	else grep -E "XCHECK FAIL" $(SIM_BUILD)/xcheck_netlist_selftest.log; echo "xcheck-netlist-selftest: failed as it should"; fi
 
 # counter saturation cases on the block's own RTL
-# The derivative keeps release 1.3's counters, which stop at 0xFFFFFFFF, so the ECO 1 cases run on it
-# unpatched. Release 1.0's RTL wraps and fails them (eco1-cases-frozen).
-.PHONY: counter-cases
+.PHONY: counter-cases counter-cases-selftest
 
 counter-cases:
 	mkdir -p $(SIM_BUILD)
@@ -66,6 +64,21 @@ counter-cases:
 	grep -c "deposited" $(SIM_BUILD)/counter_cases.log | sed 's/^/counter-cases: deposits /'
 	grep -E "^BENCH" $(SIM_BUILD)/counter_cases.log
 	grep -q "^BENCH PASS" $(SIM_BUILD)/counter_cases.log && ! grep -q "BENCH FAIL\|^ERROR" $(SIM_BUILD)/counter_cases.log
+
+# The same cases on a copy of the RTL whose counters wrap must fail.
+COUNTER_SELFTEST_BUILD = $(SIM_BUILD)/counter_selftest
+
+counter-cases-selftest:
+	rm -rf $(COUNTER_SELFTEST_BUILD)
+	mkdir -p $(COUNTER_SELFTEST_BUILD)
+	cd $(PROJECT_DIR) && cp -r rtl $(COUNTER_SELFTEST_BUILD)/ && \
+	    sed -i "s/count <= sum\[32\] ? '1 : sum\[31:0\];/count <= sum[31:0];/" $(COUNTER_SELFTEST_BUILD)/rtl/event_counters.sv
+	! cmp -s rtl/event_counters.sv $(COUNTER_SELFTEST_BUILD)/rtl/event_counters.sv || { echo "counter-cases-selftest: the copy was not changed"; exit 1; }
+	cd $(PROJECT_DIR) && $(POPPY) --top llr_counter_top_tb -Itb $(SIM_MODELS) $(addprefix $(COUNTER_SELFTEST_BUILD)/,$(SIM_RTL)) \
+	    tb/llr_counter_top_tb.sv +group=all > $(COUNTER_SELFTEST_BUILD)/cases.log 2>&1 || true
+	if grep -q "^BENCH FAIL" $(COUNTER_SELFTEST_BUILD)/cases.log; then \
+	    grep -m4 "^ERROR" $(COUNTER_SELFTEST_BUILD)/cases.log; echo "counter-cases-selftest: failed on wrapping counters as it should"; \
+	else echo "counter-cases-selftest: the cases did not fail on wrapping counters"; exit 1; fi
 
 # TX checker cases and an engine that aborts with rows free
 # The checker is read from TX_CHECKS_TB, so that a copy with a check changed can be run against the
