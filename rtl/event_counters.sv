@@ -74,13 +74,12 @@ module event_counters
     // An event at the clearing edge starts the count again from its own increment, so none is lost.
     assign sum = {1'b0, clear[index] ? 32'd0 : count} + 33'(increment[index]);
 
-    // Where counters saturate, a count that would pass 2^32 - 1 stops there, until a write or the reset
-    // clears it. Elsewhere it wraps.
+    // A count that would pass 2^32 - 1 stops there, until a write or the reset clears it.
     always_ff @(posedge counter_clk) begin
       if (!reset_n) begin
         count <= '0;
       end else if (load) begin
-        count <= (SATURATING_COUNTERS && sum[32]) ? '1 : sum[31:0];
+        count <= sum[32] ? '1 : sum[31:0];
       end
     end
 

@@ -8,15 +8,13 @@ package tarazed_llr_pkg;
   localparam int BEAT_BITS = LANES * LANE_BITS;
   localparam int SLICES = 4;
 
-  // block identity, replay rows and counter behaviour of each block
+  // block identity and replay rows of each block
 `ifdef TARAZED_LLR_512
-  localparam logic [31:0] IDENTITY = 32'h4C4C_5301;
+  localparam logic [31:0] IDENTITY = 32'h4C4C_5302;
   localparam int ROW_BITS = 9;
-  localparam bit SATURATING_COUNTERS = 1'b1;
 `else
-  localparam logic [31:0] IDENTITY = 32'h4C4C_5201;
+  localparam logic [31:0] IDENTITY = 32'h4C4C_5203;
   localparam int ROW_BITS = 8;
-  localparam bit SATURATING_COUNTERS = 1'b0;
 `endif
 
   // sequence numbers and replay rows
