@@ -4,7 +4,8 @@ PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(PROJECT_DIR)/mk/block.mk
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
-FLOW_THREADS ?= 8
+# Layouts repeat exactly only at one thread count, and the recorded checksums are of six.
+FLOW_THREADS ?= 6
 export PROJECT_DIR FLOW_HOME
 
 # RTL files, from the block's design description
