@@ -54,6 +54,23 @@ xcheck-netlist-selftest: xcheck-netlist
 	    echo "xcheck-netlist-selftest: the check passed without resets"; exit 1; \
 	else grep -E "XCHECK FAIL" $(SIM_BUILD)/xcheck_netlist_selftest.log; echo "xcheck-netlist-selftest: failed as it should"; fi
 
+# one run of the testbench with chosen plusargs, for figures outside the sign-off command's runs
+# poppy draws the bench's random numbers from its own --seed, not from +seed, so the seed goes to both.
+BENCH_TEST ?= workload
+BENCH_SEED ?= 1
+BENCH_ARGS ?=
+BENCH_LOG = $(SIM_BUILD)/bench_$(BENCH_TEST)_$(BENCH_SEED).log
+
+.PHONY: bench-run
+
+bench-run:
+	mkdir -p $(SIM_BUILD)
+	@echo "bench-run: $(BENCH_TEST), seed $(BENCH_SEED), $(if $(BENCH_ARGS),$(BENCH_ARGS),no further plusargs)"
+	cd $(PROJECT_DIR) && $(POPPY) --seed $(BENCH_SEED) --top tarazed_llr_tb -Itb $(SIM_MODELS) $(SIM_RTL) tb/tarazed_llr_tb.sv \
+	    +test=$(BENCH_TEST) +seed=$(BENCH_SEED) $(BENCH_ARGS) > $(BENCH_LOG) 2>&1 || { tail -20 $(BENCH_LOG); exit 1; }
+	grep -E "window of|^BENCH" $(BENCH_LOG)
+	grep -q "^BENCH PASS" $(BENCH_LOG)
+
 # counter saturation cases on the block's own RTL
 # The derivative keeps release 1.3's counters, which stop at 0xFFFFFFFF, so the ECO 1 cases run on it
 # unpatched. Release 1.0's RTL wraps and fails them (eco1-cases-frozen).
