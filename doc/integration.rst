@@ -497,10 +497,14 @@ The block moves a beat per cycle in each direction, with a TX latency of 4
 cycles and an RX latency of 5. Three TX rates fall short of that on the 240 ns
 ACK loop, because 256 replay rows cannot hold the loop and a long frame at
 once, and because the TX does not know a frame's length at its start and cuts
-the frames that run out of rows. The figures are from the workload run (seed 1)
-of run 018. The best schedule is the bound that the Design plan, section Replay
-rows and the ACK loop, derives for any admission policy at the testbench's
-253-cycle loop.
+the frames that run out of rows. The one-way figures are from the workload run
+(seed 1) of run 018. The two-way figures span seeds 1 to 4 of run 039, over
+windows of 40,000 cycles that start 4,000 cycles after the traffic. The
+testbench's peer acknowledges as the block does, in the header of its next data
+frame, so its ACK waits up to a frame's length for the end of its own frame (at
+most 68 cycles and 8 to 10 on average in those windows). The best schedule is
+the bound that the Design plan, section Replay rows and the ACK loop, derives
+for any admission policy at the testbench's 253-cycle loop.
 
 .. list-table::
    :header-rows: 1
@@ -514,22 +518,22 @@ rows and the ACK loop, derives for any admission policy at the testbench's
      - 71%
      - 81.2%
    * - frames of 1,518 to 9,216 bytes, both ways
-     - 81%
-     - 71%
+     - 76.2 to 78.4%
+     - 68.0 to 68.9%
      - 74.7%
    * - frames of 64 to 9,216 bytes, both ways
-     - 74%
-     - 63%
+     - 76.0 to 77.4%
+     - 67.6 to 68.5%
      - 74.7%
    * - frames of 64 to 247 bytes, both ways
-     - 99%
-     - 99%
+     - 99.96 to 99.97%
+     - 99.4 to 99.5%
      - 99.6%
 
-Each long-frame window holds about 50 frames, so one cut frame moves its
-figure by 2 to 3 points. A shorter loop raises every rate. The peer and the
-link must return the ACK within 250 - n cycles of a frame's last beat for full
-rate with frames of n rows (249 - n for two rows or more).
+The one-way window lasts 3,000 cycles and holds about 50 long frames, so one
+cut frame moves its figure by 2 to 3 points. A shorter loop raises every rate.
+The peer and the link must return the ACK within 250 - n cycles of a frame's
+last beat for full rate with frames of n rows (249 - n for two rows or more).
 
 Hold-fix cells by cause
 -----------------------

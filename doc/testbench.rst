@@ -83,6 +83,11 @@ Verilator, with coverage and mutants, when you type ``make check-bench``
    * - ``csr``
      - registers, counters and their clear
 
+The three two-way windows of ``workload`` last 3,000 cycles after 700 or
+1,500 cycles of traffic. ``+twoway_cycles=N`` and ``+twoway_warm_up=N`` set
+both, and ``make bench-run`` runs one run with a chosen seed and plusargs
+(``BENCH_SEED``, ``BENCH_ARGS``).
+
 Checks of the sender with a margin
 ----------------------------------
 
