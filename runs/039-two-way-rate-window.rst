@@ -40,7 +40,7 @@ Beats at the PCS and beats taken from the MAC per cycle, in percent, and the pee
 of its own frame (mean and largest, in cycles):
 
 ==== ============================== ============================== ==================
-Seed 1,518 to 9,216 bytes            64 to 9,216 bytes              64 to 247 bytes
+Seed 1,518 to 9,216 bytes           64 to 9,216 bytes              64 to 247 bytes
      (PCS, MAC, peer wait)          (PCS, MAC, peer wait)          (PCS, MAC)
 ==== ============================== ============================== ==================
 1    77.2, 68.0, 9.4 / 57           77.0, 68.5, 9.6 / 63           99.96, 99.40
