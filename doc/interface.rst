@@ -495,8 +495,10 @@ Rows and aborts
 ~~~~~~~~~~~~~~~
 
 Each beat of a data frame, spill beats included, takes one row of the replay
-buffer when it is written, and the rows return when an ACK frees the frame. A
-frame of L bytes takes floor((L + 8) / 128) + 1 rows, 73 at 9,216 bytes.
+buffer when it is written, and the rows return when an ACK frees the frame.
+Rows that an ACK frees while a resend runs return when the resend has read its
+last row, and ``STATUS`` counts them as in use until then. A frame of L bytes
+takes floor((L + 8) / 128) + 1 rows, 73 at 9,216 bytes.
 
 If no row is free for a beat inside a frame, the TX sends the abort beat in
 place of that beat and holds the MAC. The frame's rows written so far stay in
@@ -517,8 +519,8 @@ link's. Full rate with
 the PCS always ready therefore needs that loop to be at most 257 - n cycles.
 With a longer loop, rows run out in traffic without errors, frames are
 aborted and resent, and the rate falls below a beat per cycle. Because a frame starts only with two rows free, a frame of two rows or more
-needs one cycle less (256 - n), and at exactly 257 - n cycles a start waits one
-cycle in every 257. A peer and link that take 246 cycles make a 253-cycle loop,
+needs one cycle less (256 - n), and at exactly 257 - n cycles a start waits at
+most one cycle in every 257. A peer and link that take 246 cycles make a 253-cycle loop,
 at which frames of up to three rows run at full rate. The workload run measures the rate for longer frames.
 The 512-row derivative has its own bound (see `Rows and rate of the derivative`_).
 
@@ -822,8 +824,8 @@ is reached.
 With the PCS always ready, frames of n rows run at full rate on an ACK loop of
 L cycles (as defined in `Rows and aborts`_) when L + n <= 512. For the longest
 frame, 73 rows at 9,216 bytes, that is a loop of at most 439 cycles (413 ns).
-At 440 cycles one start in seven waits a cycle (99.8%), and beyond that rows
-run out and frames are cut and resent as in `Rows and aborts`_. The block's own
+At 440 cycles at most one start in seven waits a cycle (99.8% or more), and
+beyond that rows run out and frames are cut and resent as in `Rows and aborts`_. The block's own
 share of the loop is 7 cycles, as before, so a peer and link that take 246
 cycles make a 253-cycle loop, at which frames of every length run at full
 rate. In traffic both ways the peer's wait for the end of its own frame adds
