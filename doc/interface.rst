@@ -583,7 +583,7 @@ Writes to RO registers have no effect and answer ``OKAY``.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4C4C5201
+     - 0x4C4C5201 (release 1.0), 0x4C4C5202 (1.1 to 1.3)
      - block identity and version
    * - 0x004
      - ``RETRY_WINDOW``
@@ -660,8 +660,9 @@ Writes to RO registers have no effect and answer ``OKAY``.
      - 0
      - RESTART frames received
 
-Counters are 32 bits, run on ``core_clk``, wrap and are cleared by
-``core_rst_n``.
+Counters are 32 bits, run on ``core_clk`` and are cleared by ``core_rst_n``.
+They wrap in release 1.0 and saturate from release 1.1, as section
+`Registers of the derivative`_ describes.
 
 Transactions
 ~~~~~~~~~~~~
