@@ -439,9 +439,11 @@ or resent, with ack_valid set, while the RX is synchronized. It sends an ACK
 frame at a frame boundary only when an ACK is due and no data frame is ready
 to start, that is, no first beat of a new or resent data frame waits at the
 merge. Under traffic in both directions an ACK therefore costs no beat, and it
-waits at most one frame's length for the next header.
+waits at most one frame's length for the next header. After a RESTART sets the
+expected number, the TX may send an ACK of expected - 1.
 
-A NAK frame is sent at the next frame boundary after the loss is seen.
+A NAK frame is sent at the next frame boundary after the loss is seen. A NAK
+frame not yet sent when a newer NAK falls due may be replaced by it.
 
 Sender rules
 ~~~~~~~~~~~~
@@ -622,8 +624,9 @@ Writes to RO registers have no effect and answer ``OKAY``.
      - ``LOST_FRAMES``
      - counter
      - 0
-     - numbers named lost by NAKs sent, each first NAK adding last - first +
-       1; a repeated NAK adds nothing
+     - numbers named lost by new NAKs when they fall due, each adding last -
+       first + 1, also for a NAK replaced before it is sent. A repeated NAK
+       adds nothing.
    * - 0x02C
      - ``NAKS_SENT``
      - counter
