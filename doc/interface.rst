@@ -609,7 +609,7 @@ Writes to RO registers have no effect and answer ``OKAY``.
      - RO
      - 0
      - bit 0 live, bit 1 synchronized, bits 16:8 rows in use (0 to 256),
-       bits 28:20 frames outstanding
+       bits 28:20 frames outstanding. Other bits read 0.
    * - 0x020
      - ``UNCORR_CODEWORDS``
      - counter
@@ -681,6 +681,11 @@ from before the write. A write that clears a counter takes effect at one
 ``core_clk`` edge. If the counter also counts an event at that edge, the
 counter holds that event's increment after it, so no event is lost. A read samples a counter at one
 ``core_clk`` edge, so its 32 bits always belong together.
+
+A read of ``STATUS`` returns the state of the ``core_clk`` domain after the
+``core_clk`` edge before the one that accepts the read. The synchronized bit is
+set at the third and the live bit at the fourth ``core_clk`` edge after the
+edge that takes the ``fec_rx`` beat holding the RESTART that sets them.
 
 A new register value reaches the ``core_clk`` domain one ``core_clk`` cycle
 after the write's acceptance, and a clear takes effect at that same edge. RW
@@ -782,7 +787,7 @@ strobes and clears, is the same.
      - RO
      - 0
      - bit 0 live, bit 1 synchronized, bits 17:8 rows in use (0 to 512),
-       bits 29:20 frames outstanding
+       bits 29:20 frames outstanding. Other bits read 0.
 
 Bits 15:8 of ``ID`` tell the blocks apart: 0x52 is ``tarazed_llr`` with 256
 rows and 0x53 is ``tarazed_llr_512``. Bits 7:0 give the version within the
