@@ -450,8 +450,9 @@ specification should state them.
   synchronized.
 * An ACK carried in a data header clears an ACK that is due.
 * A NAK frame queued before a RESTART, or before the expected frame arrives
-  cleanly, is still sent. The model found this harmless, since the link keeps
-  order and the sender ignores numbers it does not hold.
+  cleanly, is still sent, unless a newer NAK falls due before it is sent and
+  replaces it. The model found this harmless, since the link keeps order and
+  the sender ignores numbers it does not hold.
 * Becoming live cancels a RESTART request that has not been sent yet.
 * The answer to a request carries the oldest frame kept when the answer is
   sent. It is the first frame at the next boundary, so this equals the value
