@@ -460,9 +460,11 @@ specification should state them.
 * A NAK or timeout that names the frame being written (cut and waiting for
   rows) frees the frames before it and starts no resend. The frame's full copy
   follows when rows allow.
-* A resend passes over frames that an ACK frees during it. A frame freed after
-  its first beat was read may still go out whole, and the peer drops it as a
-  duplicate.
+* In both models a resend passes over frames that an ACK frees during it, and
+  a frame freed after its first beat was read may still go out whole. The
+  block does not pass over them. It sends every frame of the resend
+  (Interface specification, section Sender rules), and the peer drops a freed
+  one as a duplicate.
 * The replay timer does not expire during a resend.
 * Frames dropped at a RESTART request include frames already delivered. They
   reach the MAC once and are never acknowledged.
