@@ -759,7 +759,7 @@ What differs from release 1.3
      - 32 of 532 or 533 flops
      - 32 of 533 or 534 flops
    * - ``core_clk`` insertion delay at SS
-     - 250.4 ps
+     - 265.3 ps
      - 321.6 ps
    * - power at TT, workload run
      - 101.75 mW
@@ -779,9 +779,10 @@ You instantiate it as in section Instantiating the block, with the module name
 as in release 1.3. Software must read bits 15:8 of ``ID`` (0x52 for
 ``tarazed_llr``, 0x53 for the derivative) before it sizes ``RETRY_WINDOW`` or
 reads ``STATUS``, because the two blocks place the ``STATUS`` fields
-differently. The clocks reach the registers about 70 ps later than in release
-1.3 (``core_clk`` at 321.6 ps and ``cfg_clk`` at 329.7 ps at SS), and the Liberty views carry the insertion
-delay, so balance the chip's tree to them as in section Clocks.
+differently. The clocks reach the farthest registers 56 ps (``core_clk``) and
+73 ps (``cfg_clk``) later than in release 1.3, at 321.6 ps and 329.7 ps against
+265.3 ps and 256.9 ps at SS, and the Liberty views carry the insertion delay,
+so balance the chip's tree to them as in section Clocks.
 
 Rows and rate
 ~~~~~~~~~~~~~
