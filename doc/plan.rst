@@ -279,8 +279,8 @@ least L + (m + 1)n - 257 cycles apart, and the rate is
 Where n divides 256 the first term is zero and the rate is 256 / (L + n - 1).
 Full rate needs n <= 257 - L. At L = 255 that is frames of one or two rows, at
 L = 253 frames of up to four rows. The TX starts a frame only with two rows
-free, so at exactly n = 257 - L, with n of two or more, a start waits one cycle
-in every 257 (99.6%), and the TX itself reaches full rate for n <= 256 - L
+free, so at exactly n = 257 - L, with n of two or more, a start waits at most
+one cycle in every 257 (99.6% or more), and the TX itself reaches full rate for n <= 256 - L
 (frames of up to three rows at L = 253). Frames of 12 rows reach 252/262 = 96.2% at
 L = 255, and frames of 73 rows 219/290 = 75.5%.
 
@@ -920,8 +920,8 @@ rows cover a ``MAX_FRAME_BYTES`` frame. As in `Replay rows and the ACK loop`_,
 a frame of n rows holds its first row for n - 1 + L cycles, which must fit in
 the 512 rows, and the two-row start takes one cycle more. Frames of n rows
 therefore run at full rate when L + n <= 512. For the longest frame, 73 rows,
-that holds up to L = 439 cycles (413 ns). At L = 440 one start in seven waits
-a cycle, 511 of 512 cycles (99.8%). The testbench's loop is 253 cycles one
+that holds up to L = 439 cycles (413 ns). At L = 440 at most one start in seven
+waits a cycle (99.8% or more). The testbench's loop is 253 cycles one
 way, and the peer's wait for the end of its own frame adds up to 72 both ways,
 so every mix of the workload run runs at full rate.
 
