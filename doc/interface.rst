@@ -439,9 +439,11 @@ or resent, with ack_valid set, while the RX is synchronized. It sends an ACK
 frame at a frame boundary only when an ACK is due and no data frame is ready
 to start, that is, no first beat of a new or resent data frame waits at the
 merge. Under traffic in both directions an ACK therefore costs no beat, and it
-waits at most one frame's length for the next header.
+waits at most one frame's length for the next header. After a RESTART sets the
+expected number, the TX may send an ACK of expected - 1.
 
-A NAK frame is sent at the next frame boundary after the loss is seen.
+A NAK frame is sent at the next frame boundary after the loss is seen. A NAK
+frame not yet sent when a newer NAK falls due may be replaced by it.
 
 Sender rules
 ~~~~~~~~~~~~
@@ -495,8 +497,10 @@ Rows and aborts
 ~~~~~~~~~~~~~~~
 
 Each beat of a data frame, spill beats included, takes one row of the replay
-buffer when it is written, and the rows return when an ACK frees the frame. A
-frame of L bytes takes floor((L + 8) / 128) + 1 rows, 73 at 9,216 bytes.
+buffer when it is written, and the rows return when an ACK frees the frame.
+Rows that an ACK frees while a resend runs return when the resend has read its
+last row, and ``STATUS`` counts them as in use until then. A frame of L bytes
+takes floor((L + 8) / 128) + 1 rows, 73 at 9,216 bytes.
 
 If no row is free for a beat inside a frame, the TX sends the abort beat in
 place of that beat and holds the MAC. The frame's rows written so far stay in
@@ -517,8 +521,8 @@ link's. Full rate with
 the PCS always ready therefore needs that loop to be at most 257 - n cycles.
 With a longer loop, rows run out in traffic without errors, frames are
 aborted and resent, and the rate falls below a beat per cycle. Because a frame starts only with two rows free, a frame of two rows or more
-needs one cycle less (256 - n), and at exactly 257 - n cycles a start waits one
-cycle in every 257. A peer and link that take 246 cycles make a 253-cycle loop,
+needs one cycle less (256 - n), and at exactly 257 - n cycles a start waits at
+most one cycle in every 257. A peer and link that take 246 cycles make a 253-cycle loop,
 at which frames of up to three rows run at full rate. The workload run measures the rate for longer frames.
 The 512-row derivative has its own bound (see `Rows and rate of the derivative`_).
 
@@ -581,7 +585,7 @@ Writes to RO registers have no effect and answer ``OKAY``.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4C4C5201
+     - 0x4C4C5201 (release 1.0), 0x4C4C5202 (1.1 to 1.3)
      - block identity and version
    * - 0x004
      - ``RETRY_WINDOW``
@@ -605,7 +609,7 @@ Writes to RO registers have no effect and answer ``OKAY``.
      - RO
      - 0
      - bit 0 live, bit 1 synchronized, bits 16:8 rows in use (0 to 256),
-       bits 28:20 frames outstanding
+       bits 28:20 frames outstanding. Other bits read 0.
    * - 0x020
      - ``UNCORR_CODEWORDS``
      - counter
@@ -620,8 +624,9 @@ Writes to RO registers have no effect and answer ``OKAY``.
      - ``LOST_FRAMES``
      - counter
      - 0
-     - numbers named lost by NAKs sent, each first NAK adding last - first +
-       1; a repeated NAK adds nothing
+     - numbers named lost by new NAKs when they fall due, each adding last -
+       first + 1, also for a NAK replaced before it is sent. A repeated NAK
+       adds nothing.
    * - 0x02C
      - ``NAKS_SENT``
      - counter
@@ -658,8 +663,9 @@ Writes to RO registers have no effect and answer ``OKAY``.
      - 0
      - RESTART frames received
 
-Counters are 32 bits, run on ``core_clk``, wrap and are cleared by
-``core_rst_n``.
+Counters are 32 bits, run on ``core_clk`` and are cleared by ``core_rst_n``.
+They wrap in release 1.0 and saturate from release 1.1, as section
+`Registers of the derivative`_ describes.
 
 Transactions
 ~~~~~~~~~~~~
@@ -675,6 +681,11 @@ from before the write. A write that clears a counter takes effect at one
 ``core_clk`` edge. If the counter also counts an event at that edge, the
 counter holds that event's increment after it, so no event is lost. A read samples a counter at one
 ``core_clk`` edge, so its 32 bits always belong together.
+
+A read of ``STATUS`` returns the state of the ``core_clk`` domain after the
+``core_clk`` edge before the one that accepts the read. The synchronized bit is
+set at the third and the live bit at the fourth ``core_clk`` edge after the
+edge that takes the ``fec_rx`` beat holding the RESTART that sets them.
 
 A new register value reaches the ``core_clk`` domain one ``core_clk`` cycle
 after the write's acceptance, and a clear takes effect at that same edge. RW
@@ -776,7 +787,7 @@ strobes and clears, is the same.
      - RO
      - 0
      - bit 0 live, bit 1 synchronized, bits 17:8 rows in use (0 to 512),
-       bits 29:20 frames outstanding
+       bits 29:20 frames outstanding. Other bits read 0.
 
 Bits 15:8 of ``ID`` tell the blocks apart: 0x52 is ``tarazed_llr`` with 256
 rows and 0x53 is ``tarazed_llr_512``. Bits 7:0 give the version within the
@@ -822,8 +833,8 @@ is reached.
 With the PCS always ready, frames of n rows run at full rate on an ACK loop of
 L cycles (as defined in `Rows and aborts`_) when L + n <= 512. For the longest
 frame, 73 rows at 9,216 bytes, that is a loop of at most 439 cycles (413 ns).
-At 440 cycles one start in seven waits a cycle (99.8%), and beyond that rows
-run out and frames are cut and resent as in `Rows and aborts`_. The block's own
+At 440 cycles at most one start in seven waits a cycle (99.8% or more), and
+beyond that rows run out and frames are cut and resent as in `Rows and aborts`_. The block's own
 share of the loop is 7 cycles, as before, so a peer and link that take 246
 cycles make a 253-cycle loop, at which frames of every length run at full
 rate. In traffic both ways the peer's wait for the end of its own frame adds

@@ -450,8 +450,9 @@ specification should state them.
   synchronized.
 * An ACK carried in a data header clears an ACK that is due.
 * A NAK frame queued before a RESTART, or before the expected frame arrives
-  cleanly, is still sent. The model found this harmless, since the link keeps
-  order and the sender ignores numbers it does not hold.
+  cleanly, is still sent, unless a newer NAK falls due before it is sent and
+  replaces it. The model found this harmless, since the link keeps order and
+  the sender ignores numbers it does not hold.
 * Becoming live cancels a RESTART request that has not been sent yet.
 * The answer to a request carries the oldest frame kept when the answer is
   sent. It is the first frame at the next boundary, so this equals the value
@@ -459,9 +460,11 @@ specification should state them.
 * A NAK or timeout that names the frame being written (cut and waiting for
   rows) frees the frames before it and starts no resend. The frame's full copy
   follows when rows allow.
-* A resend passes over frames that an ACK frees during it. A frame freed after
-  its first beat was read may still go out whole, and the peer drops it as a
-  duplicate.
+* In both models a resend passes over frames that an ACK frees during it, and
+  a frame freed after its first beat was read may still go out whole. The
+  block does not pass over them. It sends every frame of the resend
+  (Interface specification, section Sender rules), and the peer drops a freed
+  one as a duplicate.
 * The replay timer does not expire during a resend.
 * Frames dropped at a RESTART request include frames already delivered. They
   reach the MAC once and are never acknowledged.
