@@ -93,6 +93,7 @@ module tx_merge
   logic [11:0]          nak_last;
   logic [11:0]          last_ack;
   logic                 ack_requested;
+  logic                 ack_synced;
   logic [11:0]          ack_number;
   logic                 ack_due;
 
@@ -180,8 +181,7 @@ module tx_merge
   end
 
   // acknowledgement due
-  assign ack_number = rx_expected - 12'd1;
-  assign ack_due = rx_synced && ((ack_number != last_ack) || ack_requested);
+  assign ack_due = ack_synced && ((ack_number != last_ack) || ack_requested);
 
   // order at a frame boundary
   assign boundary = !in_frame;
@@ -202,7 +202,7 @@ module tx_merge
   assign new_take = take && pick_new;
   assign replay_take = take && pick_replay;
 
-  assign stamp = rx_synced && ((pick_replay && skid_sop) || (pick_new && new_sop));
+  assign stamp = ack_synced && ((pick_replay && skid_sop) || (pick_new && new_sop));
   assign ack_sent = take && (pick_ack || stamp);
 
   // generated frames
@@ -271,6 +271,8 @@ module tx_merge
       nak_due <= 1'b0;
       last_ack <= 12'hFFF;
       ack_requested <= 1'b0;
+      ack_synced <= 1'b0;
+      ack_number <= 12'hFFF;
       new_end_taken <= 1'b0;
       abort_taken <= 1'b0;
       restart_request_sent <= 1'b0;
@@ -304,6 +306,11 @@ module tx_merge
       end else if (take && pick_nak) begin
         nak_due <= 1'b0;
       end
+
+      // The receiver's number is followed one edge late, in step with nak_due, so that an ACK that falls
+      // due with a NAK never goes out ahead of it.
+      ack_synced <= rx_synced;
+      ack_number <= rx_expected - 12'd1;
 
       // ACK, in a frame of its own or in a data frame's header
       if (ack_sent) begin
