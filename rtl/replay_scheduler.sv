@@ -17,6 +17,7 @@ module replay_scheduler
   input  logic                    peer_restart_valid,
   input  logic                    peer_restart_request,
   input  logic [11:0]             peer_restart_tag,
+  input  logic                    restart_answer_taken,
 
   // the answer that the receiver may take
   output logic                    restart_open,
@@ -25,9 +26,6 @@ module replay_scheduler
   // sequencer
   input  logic                    frame_admit,
   input  logic                    replay_write,
-  input  logic                    in_frame,
-  input  logic [11:0]             frame_seq,
-  input  logic [11:0]             next_seq,
   input  logic                    table_write,
   input  logic                    holding_valid,
   input  logic [11:0]             holding_seq,
@@ -53,9 +51,7 @@ module replay_scheduler
   input  logic                    restart_request_sent,
   output logic                    resend_active,
   output logic                    send_restart_request,
-  output logic [11:0]             restart_request_tag,
   output logic                    send_restart_answer,
-  output logic [11:0]             restart_answer_seq,
   output logic [11:0]             restart_answer_tag,
   output logic                    replay_valid,
   output logic [15:0]             replay_ctl,
@@ -79,14 +75,16 @@ module replay_scheduler
   // window of outstanding frames
   logic [11:0]           oldest_seq;
   logic [ROW_BITS-1:0]   oldest_row;
-  logic [11:0]           keep_seq;
 
   // link restart
   logic                  restart_ask;
   logic                  restart_reply;
   logic                  request_sent;
+  logic                  request_fire;
   logic                  request_out;
   logic                  cfg_reset_seen;
+  logic                  request_count_clear;
+  logic [11:0]           request_count;
   logic [15:0]           restart_timer;
 
   // peer ACK and NAK
@@ -180,15 +178,18 @@ module replay_scheduler
   logic                  prefix_start;
   logic                  prefix_open;
 
-  // frame being written, which a restart keeps
-  assign keep_seq = in_frame ? frame_seq : next_seq;
-
   assign restart_ask = peer_restart_valid && peer_restart_request;
   assign restart_reply = peer_restart_valid && !peer_restart_request;
 
   // The receiver passes on an answer only while the link is not live and only with the tag of the latest
   // request. No answer is taken before the first request after a core reset has gone out.
   assign restart_open = !link_live && request_out;
+
+  // A request becomes the latest, with its tag, at the edge at which it falls due. It does not fall due at
+  // an edge at which the receiver takes an answer, or at the next one, so that an answer and a request are
+  // never both acted on, and an answer to the old tag is ignored from that edge on.
+  assign request_fire = reset_n && !link_live && !restart_reply && !restart_answer_taken &&
+                        (!request_sent || (restart_timer >= cfg_replay_timeout - 16'd1));
 
   // accept ACK and NAK numbers of outstanding frames only
   assign ack_offset = peer_ack_seq - oldest_seq;
@@ -332,7 +333,7 @@ module replay_scheduler
         if (restart_reply) begin
           link_live <= 1'b1;
         end
-        if (!request_sent || (restart_timer >= cfg_replay_timeout - 16'd1)) begin
+        if (request_fire) begin
           send_restart_request <= 1'b1;
           request_sent <= 1'b1;
           restart_timer <= '0;
@@ -345,23 +346,25 @@ module replay_scheduler
 
   // The request counter survives a core reset, so that a request never repeats the tag of one sent before
   // it. The cfg_clk reset clears it at its first edge, and for as long as the core_clk domain is in reset too.
-  // Requests sent while only the cfg_clk domain is still in reset count on, because the core_clk domain
+  // Requests made while only the cfg_clk domain is still in reset count on, because the core_clk domain
   // leaves a joint reset first and its first request must not share a tag with the repeats.
+  assign request_count_clear = !cfg_reset_n && (cfg_reset_seen || !reset_n);
+
   always_ff @(posedge core_clk) begin
     cfg_reset_seen <= cfg_reset_n;
-    if (!cfg_reset_n && (cfg_reset_seen || !reset_n)) begin
-      restart_request_tag <= '0;
-    end else if (restart_request_sent) begin
-      restart_request_tag <= restart_request_tag + 12'd1;
+    if (request_count_clear) begin
+      request_count <= '0;
+    end else if (request_fire) begin
+      request_count <= request_count + 12'd1;
     end
   end
 
+  // T3 sends the tag that the receiver compares, so a clear of the counter cannot come between them.
   always_ff @(posedge core_clk) begin
-    if (restart_request_sent) begin
-      restart_tag <= restart_request_tag;
+    if (request_fire) begin
+      restart_tag <= request_count;
     end
     if (restart_ask) begin
-      restart_answer_seq <= keep_seq;
       restart_answer_tag <= peer_restart_tag;
     end
   end

@@ -53,6 +53,7 @@ module rx_check
   output logic                      peer_restart_valid,
   output logic                      peer_restart_request,
   output logic [SEQ_BITS-1:0]       peer_restart_tag,
+  output logic                      restart_answer_taken,
 
   // our receiver, to the TX merge
   output logic                      rx_synced,
@@ -162,6 +163,9 @@ module rx_check
   // The receiver and the scheduler both act on this one decision, so a stale answer moves neither.
   assign restart_asked = is_restart & new_request;
   assign answer_taken = is_restart & ~new_request & restart_open & (new_aux == restart_tag);
+
+  // The scheduler holds back a request that would fall due at this edge.
+  assign restart_answer_taken = answer_taken;
 
   // A taken answer must not move a receiver that a request has already synchronized.
   assign restart_sets = restart_asked | (answer_taken & ~rx_synced);

@@ -139,9 +139,6 @@ module tarazed_llr
 
   // frame being written and resends
   logic frame_admit;
-  logic in_frame;
-  logic [11:0] frame_seq;
-  logic [11:0] next_seq;
   logic prefix_request;
   logic [ROW_BITS-1:0] prefix_start_row;
   logic [COUNT_BITS-1:0] prefix_rows;
@@ -153,10 +150,8 @@ module tarazed_llr
   logic abort_taken;
   logic resend_active;
   logic send_restart_request;
-  logic [11:0] restart_request_tag;
   logic restart_request_sent;
   logic send_restart_answer;
-  logic [11:0] restart_answer_seq;
   logic [11:0] restart_answer_tag;
   logic restart_open;
   logic [11:0] restart_tag;
@@ -222,6 +217,7 @@ module tarazed_llr
   logic peer_restart_valid;
   logic peer_restart_request;
   logic [11:0] peer_restart_tag;
+  logic restart_answer_taken;
   logic rx_synced;
   logic [11:0] rx_expected;
   logic rx_ack_request;
@@ -320,9 +316,6 @@ module tarazed_llr
     .holding_seq         (holding_seq),
     .holding_entry       (holding_entry),
     .frame_admit         (frame_admit),
-    .in_frame            (in_frame),
-    .frame_seq           (frame_seq),
-    .next_seq            (next_seq),
     .prefix_request      (prefix_request),
     .prefix_start_row    (prefix_start_row),
     .prefix_rows         (prefix_rows),
@@ -370,9 +363,8 @@ module tarazed_llr
     .link_live            (link_live),
     .resend_active        (resend_active),
     .send_restart_request (send_restart_request),
-    .restart_request_tag  (restart_request_tag),
+    .restart_request_tag  (restart_tag),
     .send_restart_answer  (send_restart_answer),
-    .restart_answer_seq   (restart_answer_seq),
     .restart_answer_tag   (restart_answer_tag),
     .mid_new_frame        (mid_new_frame),
     .mid_new_frame_next   (mid_new_frame_next),
@@ -407,13 +399,11 @@ module tarazed_llr
     .peer_restart_valid   (peer_restart_valid),
     .peer_restart_request (peer_restart_request),
     .peer_restart_tag     (peer_restart_tag),
+    .restart_answer_taken (restart_answer_taken),
     .restart_open         (restart_open),
     .restart_tag          (restart_tag),
     .frame_admit          (frame_admit),
     .replay_write         (replay_write),
-    .in_frame             (in_frame),
-    .frame_seq            (frame_seq),
-    .next_seq             (next_seq),
     .table_write          (table_write),
     .holding_valid        (holding_valid),
     .holding_seq          (holding_seq),
@@ -435,9 +425,7 @@ module tarazed_llr
     .restart_request_sent (restart_request_sent),
     .resend_active        (resend_active),
     .send_restart_request (send_restart_request),
-    .restart_request_tag  (restart_request_tag),
     .send_restart_answer  (send_restart_answer),
-    .restart_answer_seq   (restart_answer_seq),
     .restart_answer_tag   (restart_answer_tag),
     .replay_valid         (replay_valid),
     .replay_ctl           (replay_ctl),
@@ -600,6 +588,7 @@ module tarazed_llr
     .peer_restart_valid     (peer_restart_valid),
     .peer_restart_request   (peer_restart_request),
     .peer_restart_tag       (peer_restart_tag),
+    .restart_answer_taken   (restart_answer_taken),
     .rx_synced              (rx_synced),
     .rx_expected            (rx_expected),
     .rx_ack_request         (rx_ack_request),

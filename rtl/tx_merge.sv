@@ -31,7 +31,6 @@ module tx_merge
   input  logic          send_restart_request,
   input  logic [11:0]   restart_request_tag,
   input  logic          send_restart_answer,
-  input  logic [11:0]   restart_answer_seq,
   input  logic [11:0]   restart_answer_tag,
   output logic          mid_new_frame,
   output logic          mid_new_frame_next,
@@ -85,7 +84,6 @@ module tx_merge
 
   // frames due
   logic                 answer_due;
-  logic [11:0]          answer_seq;
   logic [11:0]          answer_tag;
   logic                 request_due;
   logic                 nak_due;
@@ -211,9 +209,10 @@ module tx_merge
     generated_request = 1'b0;
     generated_seq = ack_number;
     generated_aux = 12'h000;
+    // An answer names the first new frame not yet sent whole, so that no frame below it is still to come.
     if (answer_due) begin
       generated_kind = KIND_RESTART;
-      generated_seq = answer_seq;
+      generated_seq = sent_next_seq;
       generated_aux = answer_tag;
     end else if (request_due) begin
       generated_kind = KIND_RESTART;
@@ -328,7 +327,6 @@ module tx_merge
   // frame fields held until sent
   always_ff @(posedge core_clk) begin
     if (send_restart_answer) begin
-      answer_seq <= restart_answer_seq;
       answer_tag <= restart_answer_tag;
     end
     if (rx_nak_request) begin

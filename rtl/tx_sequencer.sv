@@ -55,9 +55,6 @@ module tx_sequencer
 
   // frame being written
   output logic                    frame_admit,
-  output logic                    in_frame,
-  output logic [11:0]             frame_seq,
-  output logic [11:0]             next_seq,
 
   // first rows of an aborted frame, to send again
   output logic                    prefix_request,
@@ -68,6 +65,9 @@ module tx_sequencer
 );
 
   logic                  station_ready;
+  logic                  in_frame;
+  logic [11:0]           frame_seq;
+  logic [11:0]           next_seq;
   logic [ROW_BITS-1:0]   frame_start_row;
   logic [ROW_BITS-1:0]   write_row;
   logic [COUNT_BITS-1:0] frame_rows;
