@@ -4,7 +4,7 @@ module rx_check
   import tarazed_llr_pkg::*;
 #(
   parameter int BOUNDARIES = 2,
-  localparam int SLOTS = BOUNDARIES < 2 ? BOUNDARIES : 2,
+  localparam int SLOTS = 2,
   localparam int ERR_BITS = $clog2(BOUNDARIES + 1)
 ) (
   input  logic                      core_clk,
@@ -72,6 +72,12 @@ module rx_check
 
   localparam int HALF_RANGE = 1 << (SEQ_BITS - 1);
 
+  // Reject one boundary per beat, because a frame that starts and ends in a beat in which another frame ends
+  // could then only be dropped and NAKed, and a link of short frames would move a frame per NAK round trip.
+  if (BOUNDARIES < 2 || BOUNDARIES > 3) begin : g_boundaries_check
+    $fatal(1, "BOUNDARIES is %0d, but only 2 and 3 are supported", BOUNDARIES);
+  end
+
   // receiver state
   logic delivering;
   logic waiting;
@@ -103,8 +109,6 @@ module rx_check
 
   // frame that starts, at its end
   logic new_delivered;
-  logic new_cut;
-  logic new_described;
   logic new_clean;
   logic new_lost;
   logic nak_for_new;
@@ -132,6 +136,7 @@ module rx_check
   slot_t old_slot;
   slot_t new_slot;
   slot_t first_slot;
+  slot_t second_slot;
   logic second_err;
   logic slot_clk;
 
@@ -175,13 +180,9 @@ module rx_check
   assign expected_after_start = restart_sets ? new_seq : expected_after_old;
   assign waiting_after_start = ~restart_sets & (waiting_after_old | is_ahead);
 
-  // With one slot, a frame that starts and ends behind the end of another cannot be described.
-  assign new_cut = (BOUNDARIES == 1) & new_delivered & old_ends & new_end_valid;
-  assign new_described = new_delivered & ~new_cut;
-
   // close the new frame
-  assign new_clean = new_described & new_end_valid & new_end_clean;
-  assign new_lost = new_delivered & new_end_valid & (new_end_lost | new_cut);
+  assign new_clean = new_delivered & new_end_valid & new_end_clean;
+  assign new_lost = new_delivered & new_end_valid & new_end_lost;
   assign nak_for_new = new_lost & ~waiting_after_start;
   assign expected_next = new_clean ? new_seq_next : expected_after_start;
   assign waiting_next = ~new_clean & (waiting_after_start | new_lost);
@@ -191,7 +192,7 @@ module rx_check
     delivering_next = delivering;
     if (bound_valid) begin
       if (new_start_valid) begin
-        delivering_next = new_described & ~new_end_valid;
+        delivering_next = new_delivered & ~new_end_valid;
       end else if (old_end_valid) begin
         delivering_next = 1'b0;
       end
@@ -234,19 +235,17 @@ module rx_check
     err:      new_end_valid & ~new_end_clean
   };
 
-  // Give slot 0 to the first delivered frame and slot 1 to the second. A single slot carries the old
-  // frame's end together with the new frame's start.
+  // Give slot 0 to the first delivered frame and slot 1 to the second.
   always_comb begin
     first_slot = '0;
     if (old_ends) begin
       first_slot = old_slot;
-      first_slot.sop = (SLOTS == 1) & new_described;
-    end else if (new_described) begin
+    end else if (new_delivered) begin
       first_slot = new_slot;
     end
   end
 
-  assign second_err = old_ends & new_described & new_slot.err;
+  assign second_err = old_ends & new_delivered & new_slot.err;
 
   // register the beat
   rx_beat_register u_data (
@@ -276,18 +275,14 @@ module rx_check
 
   // A beat touches at most two frames, so a third slot would stay empty. Only the first slot can end
   // on the previous beat.
-  if (SLOTS > 1) begin : g_second
-    slot_t second_slot;
+  assign second_slot = old_ends & new_delivered ? new_slot : '0;
 
-    assign second_slot = old_ends & new_described ? new_slot : '0;
-
-    always_ff @(posedge slot_clk) begin
-      check_sop[SLOTS-1] <= second_slot.sop;
-      check_sop_lane[4*SLOTS-1 -: 4] <= second_slot.sop_lane;
-      check_eop[SLOTS-1] <= second_slot.eop;
-      check_eop_byte[7*SLOTS-1 -: 7] <= second_slot.eop_byte;
-      check_err[SLOTS-1] <= second_slot.err;
-    end
+  always_ff @(posedge slot_clk) begin
+    check_sop[1] <= second_slot.sop;
+    check_sop_lane[7:4] <= second_slot.sop_lane;
+    check_eop[1] <= second_slot.eop;
+    check_eop_byte[13:7] <= second_slot.eop_byte;
+    check_err[1] <= second_slot.err;
   end
 
   // update the receiver state
@@ -300,7 +295,7 @@ module rx_check
       waiting <= 1'b0;
       wait_cycles <= '0;
     end else begin
-      check_valid <= bound_valid & (delivering | new_described);
+      check_valid <= bound_valid & (delivering | new_delivered);
       delivering <= delivering_next;
       rx_synced <= rx_synced | restart_sets;
       rx_expected <= expected_next;

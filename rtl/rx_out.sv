@@ -4,7 +4,7 @@ module rx_out
   import tarazed_llr_pkg::*;
 #(
   parameter int BOUNDARIES = 2,
-  localparam int SLOTS = BOUNDARIES < 2 ? BOUNDARIES : 2
+  localparam int SLOTS = 2
 ) (
   input  logic                      core_clk,
   input  logic                      reset_n,
@@ -38,6 +38,12 @@ module rx_out
   logic [SLOTS-1:0][6:0] eop_byte;
   logic eop_prev;
   logic [SLOTS-1:0] err;
+
+  // Reject one boundary per beat, because a frame that starts and ends in a beat in which another frame ends
+  // could then only be dropped and NAKed, and a link of short frames would move a frame per NAK round trip.
+  if (BOUNDARIES < 2 || BOUNDARIES > 3) begin : g_boundaries_check
+    $fatal(1, "BOUNDARIES is %0d, but only 2 and 3 are supported", BOUNDARIES);
+  end
 
   // register the delivered beat
   rx_beat_register u_data (

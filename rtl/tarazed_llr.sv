@@ -74,8 +74,14 @@ module tarazed_llr
   output logic [31:0]               scan_out
 );
 
-  localparam int SLOTS = BOUNDARIES < 2 ? BOUNDARIES : 2;
+  localparam int SLOTS = 2;
   localparam int ERR_BITS = $clog2(BOUNDARIES + 1);
+
+  // Reject one boundary per beat, because a frame that starts and ends in a beat in which another frame ends
+  // could then only be dropped and NAKed, and a link of short frames would move a frame per NAK round trip.
+  if (BOUNDARIES < 2 || BOUNDARIES > 3) begin : g_boundaries_check
+    $fatal(1, "BOUNDARIES is %0d, but only 2 and 3 are supported", BOUNDARIES);
+  end
 
   // resets
   logic core_reset_n;
