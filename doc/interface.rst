@@ -10,7 +10,8 @@ enough to build a testbench from. Where two requests can meet on one address or
 resource, it gives the outcome or says that the order is free.
 
 The parameter ``BOUNDARIES`` (written B below) sets how many frames the RX can
-describe in one beat. It is 2 in the delivered block and may be 1 to 3.
+describe in one beat. It is 2 in the delivered block and may be 2 or 3 (see
+`MAC RX (west, output)`_).
 
 The same source also builds ``tarazed_llr_512``, a derivative with 512 replay
 rows in place of 256. Everything in this document applies to both blocks,
@@ -377,10 +378,11 @@ A frame closed cleanly ends with ``mac_rx_err`` low. A frame closed as aborted
 or lost ends with ``mac_rx_err`` high, at the last byte before the closing lane
 (``mac_rx_eop_prev`` when that lane is lane 0).
 
-With B = 1, slot 0 may carry the end of one frame together with the start of
-the next, and the MAC tells them apart by position. A frame that starts and
-ends in a beat in which another delivered frame ends cannot be described. It
-is dropped and treated as lost.
+B = 1 is not supported, and the block stops at elaboration for any B other
+than 2 or 3. With one slot, a frame that starts and ends in a beat in which
+another delivered frame ends could not be described, so it would be dropped
+and NAKed. The resend arrives back to back with the same lane alignment, and
+a link of short frames would then move about one frame per NAK round trip.
 
 Retry protocol
 --------------
@@ -476,9 +478,11 @@ Order at a frame boundary
 
 When the TX can start a frame, it picks the first of: a RESTART frame, a NAK
 frame, an ACK frame that is due as above, a resent frame, a new frame. An ACK
-and a NAK that fall due in the same cycle both go out, the NAK first. An ACK
-and a NAK from the peer in one RX beat cannot occur, since a beat holds one
-start block.
+and a NAK that fall due in the same cycle both go out, the NAK first. The ACK
+follows at the next frame boundary, in an ACK frame or in the header of the
+data frame that starts there, also when a new NAK falls due with every other
+``fec_rx`` beat. An ACK and a NAK from the peer in one RX beat cannot occur,
+since a beat holds one start block.
 
 Shared memory ports
 ~~~~~~~~~~~~~~~~~~~
@@ -529,34 +533,45 @@ After its own ``core_rst_n``, the engine is not *live*: it admits no frame,
 ignores ACKs and NAKs, and its RX is not *synchronized*, so it delivers
 nothing. It sends RESTART with request 1 and seq 0 at once and then every
 ``REPLAY_TIMEOUT`` cycles. Every request, each repeat included, carries a new
-tag in aux from a 12-bit counter that counts the requests sent. The counter
-is cleared to 0 when the ``cfg_clk`` domain enters reset and while both
-domains are in reset, and ``core_rst_n`` alone does not clear it, so a request
-after a core reset never repeats the tag of one sent before it. Requests sent
-while only the ``cfg_clk`` domain is in reset go on counting.
+tag in aux from a 12-bit counter that counts the requests. A request takes its
+tag when it falls due, at the edge at which its timer fires, and is sent at
+the next frame boundary with that tag. The counter is cleared to 0 when the
+``cfg_clk`` domain enters reset and while both domains are in reset, and
+``core_rst_n`` alone does not clear it, so a request after a core reset never
+repeats the tag of one sent before it. A clear at or after the edge at which
+a request falls due does not change that request's tag, and the next request
+carries 0. Requests that fall due while only the ``cfg_clk`` domain is in
+reset go on counting.
 
 * A RESTART with request 1 sets the receiver's expected number to its seq,
   synchronizes the RX and ends a NAK wait. The TX answers at its next frame
-  boundary with RESTART, request 0, whose seq is the number of the frame that
-  T1 is writing, or else the next new number, and whose aux echoes the
-  request's tag. It keeps its outstanding frames.
+  boundary with RESTART, request 0, whose seq is the first data frame that the
+  TX has not yet sent whole, as it stands when the answer is sent, and whose
+  aux echoes the request's tag. A frame that was cut counts as sent whole once
+  its full copy has gone out. The TX keeps its outstanding frames.
 * A RESTART with request 0 is *taken* only while the TX is not live and only
   when its tag equals that of the engine's latest request. Every other answer
   is ignored by both the RX and the TX. An answer that is taken makes the TX
   live, numbering its data frames from 0, and synchronizes an RX that is not
   synchronized, with its seq as the expected number. An RX that is already
   synchronized keeps its expected number.
-* An engine stops sending requests once it is live.
+* An engine stops sending requests once it is live. An answer and the next
+  request are decided together. An answer that is taken before the next
+  request falls due, or at that edge, keeps the request from falling due, so
+  it is never sent. Once a request has fallen due, it is sent and is the
+  latest, and an answer to an older tag is ignored.
 
 Without the tag, an answer to a request from before a core reset, or to an
 earlier repeat, could start the numbering at the wrong point.
 
-The answering engine's older frames are either delivered already or lost.
-The first ACK of the restarted receiver (the answer's seq - 1) frees them, and
-a resend of one of them arrives as a duplicate. A frame that the answerer had
-not finished writing is recovered by the usual NAK. The link is FIFO, so no
-ACK or header sent before an answer can reach the engine that asked after it,
-and that engine ignores all ACKs and NAKs until the answer.
+Every data frame below the answer's seq went out whole before the answer, so
+it was delivered before the peer's reset or is lost with it. The first ACK of
+the restarted receiver (the answer's seq - 1) frees these frames, and a resend
+of one of them arrives as a duplicate. Frames from the answer's seq on, a cut
+frame waiting for its full copy and new frames waiting behind a resend
+included, go out after the answer and are delivered in order. The link is
+FIFO, so no ACK or header sent before an answer can reach the engine that
+asked after it, and that engine ignores all ACKs and NAKs until the answer.
 
 Control registers
 -----------------

@@ -33,10 +33,11 @@ the one it had when it was first sent.
 After a reset of its ``core_clk`` domain the engine is not live. It admits no
 frame, ignores ACK and NAK, and sends RESTART with the request flag set and
 number 0, repeated every ``REPLAY_TIMEOUT`` cycles until the peer answers. The
-peer's receiver takes 0 as its expected number. The peer's sender drops the
-frames that it has finished writing and answers with RESTART, request clear,
-carrying its oldest kept number, which becomes the expected number of this
-receiver. Frames dropped at the answer are lost and never delivered twice.
+peer's receiver takes 0 as its expected number. The peer's sender answers with
+RESTART, request clear, carrying the first data frame that it has not yet sent
+whole, which becomes the expected number of this receiver. Frames sent before
+the answer are delivered already or lost, never delivered twice, and every
+later frame is delivered in order.
 Because the link is FIFO, no ACK sent before the answer can arrive after it.
 
 Units and ranks

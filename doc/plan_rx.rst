@@ -216,28 +216,23 @@ when it ends there, always comes first in lane order.
    :header-rows: 1
 
    * - Delivered frames in the beat
-     - B = 1
-     - B = 2 or 3
+     - Slots
    * - the open frame ends
-     - slot 0 holds its end
      - slot 0 holds its end
    * - a new frame starts, and may end
      - slot 0 holds its start and any end
-     - slot 0 holds its start and any end
    * - the open frame ends and a new frame starts
-     - slot 0 holds the end of the first and the start of the second
      - slot 0 holds the end and slot 1 the start
    * - the open frame ends and a new frame starts and ends
-     - slot 0 holds the end of the first, and the second is dropped as lost
      - slot 0 holds the end and slot 1 the start and end
 
-With B = 1, slot 0 can therefore hold the end of one frame and the start of
-the next. You tell them apart by position, since the end then lies before
-``mac_rx_sop_lane``: either ``mac_rx_eop_prev`` is set or ``mac_rx_eop_byte``
-is below 8 times ``mac_rx_sop_lane``. A frame dropped at B = 1 is treated as
-lost, so it asks for NAK (seq, seq) unless a NAK is waiting. A beat touches at
-most two frames, so the third slot at B = 3 is always empty, and only slot 0
-can carry ``mac_rx_eop_prev``.
+A beat touches at most two frames, so the third slot at B = 3 is always
+empty, and only slot 0 can carry ``mac_rx_eop_prev``. ``BOUNDARIES`` must be 2
+or 3, and ``tarazed_llr``, ``rx_check`` and ``rx_out`` stop at elaboration for
+any other value. A single slot could not describe the last row of the table,
+and the RX would have to drop that frame and NAK it. The peer's resend comes
+back to back with the same lane alignment, so a link of short frames would
+move about one frame per NAK round trip.
 
 ``mac_rx_valid`` is set for a beat in which the delivered frame was open at
 its start, or in which a delivered frame starts. Between such beats R4 clears
@@ -285,7 +280,7 @@ Each signal below comes from a register of the rank given.
      - R1
      - uncorrectable codewords in the beat
    * - ``event_err_frames``
-     - 1 at B = 1, else 2
+     - 2
      - R3
      - delivered frames that end with ``mac_rx_err`` in the beat
    * - ``event_lost_frames``
@@ -327,8 +322,5 @@ The RX decides these cases as follows.
 * Data frames that arrive before the RX is synchronized are dropped without
   an answer. They are neither duplicates nor ahead, but their ack_valid field
   still reaches the scheduler.
-* With B = 1, the frame that cannot be described is one that starts and ends
-  in a beat in which another delivered frame ends. Frames that are not
-  delivered take no slot and cut nothing.
 * ``event_lost_frames`` counts the range of a new NAK only. A repeated NAK
   counts in ``NAKS_SENT`` but not again in ``LOST_FRAMES``.

@@ -349,10 +349,10 @@ Link restart
    * - State
      - Event
      - Action
-   * - not live
+   * - not live, no answer taken at this edge or the last
      - first cycle after reset
      - ask T3 for RESTART with request 1, seq 0 and the next tag
-   * - not live
+   * - not live, no answer taken at this edge or the last
      - ``REPLAY_TIMEOUT`` cycles since the last request
      - ask again, with a new tag
    * - not live, a request sent since reset
@@ -360,28 +360,35 @@ Link restart
      - become live (numbering starts at 0)
    * - any
      - RESTART with request 1 received
-     - answer with RESTART, request 0, seq of the frame that T1 is writing or
-       else the next new number, aux the request's tag, and keep every
-       outstanding frame
+     - answer with RESTART, request 0, seq of the first new frame that T3 has
+       not yet sent whole, aux the request's tag, and keep every outstanding
+       frame
    * - any other
      - RESTART with request 0 received
      - none
 
-The number of the answer is taken in the cycle in which the request reaches the
-scheduler. The frames below it are freed by the restarted peer's first ACK, and
-any of them that a resend sends in the meantime reaches the peer as a
-duplicate.
+T3 writes ``sent_next_seq`` into the answer's seq in the cycle in which it picks
+the answer. T1 runs ahead of T3 by the beats queued in T2, by new frames that
+wait behind a resend and by a cut frame that waits for rows, so the frame that
+T1 is writing can lie beyond frames that have not left yet. Every frame below
+``sent_next_seq`` has left whole. Those frames are freed by the restarted
+peer's first ACK, and any of them that a resend sends in the meantime reaches
+the peer as a duplicate.
 
-The tag of a request is the 12-bit count of requests that T3 has taken
-(``restart_request_tag``), which T3 writes into aux. The scheduler adds one to
-the count when T3 reports the request (``restart_request_sent``) and keeps the
-value sent as the latest tag (``restart_tag``). The count survives a core reset.
+A request falls due at the edge at which the scheduler raises
+``send_restart_request``. At that edge the scheduler copies its 12-bit count of
+requests into ``restart_tag`` and adds one to the count. T3 writes
+``restart_tag`` into aux and R3 compares answers with the same register, so a
+clear of the count cannot come between the tag sent and the tag compared. A
+clear at the edge at which a request falls due leaves the count at 0, and the
+request keeps the value from before it. The count survives a core reset.
 The ``cfg_clk`` reset clears it at its first edge and keeps it clear while the
 ``core_clk`` domain is in reset too. Requests that go out while only the
 ``cfg_clk`` domain is still in reset count on. The ``core_clk`` domain leaves a
 joint reset first, so its first request would otherwise share tag 0 with its
-first repeat. A request that a core reset cuts off in the output register of
-T3 still counts, so the link can skip a tag but never repeats one.
+first repeat. A request that a core reset cuts off between the scheduler and
+the ``pcs_tx`` port still counts, so the link can skip a tag but never repeats
+one.
 
 Whether an answer is taken is decided in one place, by ``rx_check`` at R3, so
 that the receiver and the sender never disagree. The scheduler gives it
@@ -389,6 +396,16 @@ that the receiver and the sender never disagree. The scheduler gives it
 ``restart_tag``. R3 raises ``peer_restart_valid`` for a request, or for an
 answer that is taken, and drops every other answer. A stale answer therefore
 moves neither the expected number nor ``link_live``.
+
+R3 also passes its decision to the scheduler in the same cycle
+(``restart_answer_taken``). A request does not fall due at the edge at which
+R3 takes an answer, nor at the next one, before ``link_live`` rises. From the
+edge at which a request falls due, R3 compares with its new tag, so an answer
+to the old one is dropped. An answer and a request are therefore never both
+acted on, and no answer can raise ``link_live`` while a request waits in T3,
+since only the answer to that request carries its tag. The compare feeds the
+scheduler's registers only, and nothing is added to the loop through
+``rx_expected``.
 
 Merge (T3)
 ----------
@@ -401,13 +418,20 @@ beat of a frame that may start. A new frame can start only when T2 holds a
 ``sop`` beat and ``resend_active`` is low.
 Inside a frame T3 takes the next beat from the frame's own source, and a row
 tagged ``replay_continue`` switches the source to T2. A RESTART request carries
-``restart_request_tag`` in aux, and an answer carries the tag that the
-scheduler passed with it.
+``restart_tag`` in aux. An answer carries the tag that the scheduler passed with
+it and ``sent_next_seq`` in seq.
 
-An ACK is due while ``rx_synced`` is high and ``rx_expected`` - 1 differs from
-the last number sent, or after ``rx_ack_request``. Every data frame that T3
-starts, new or resent, carries ``ack_valid`` = 1 and ``aux`` = ``rx_expected``
-- 1 while ``rx_synced`` is high, and clears the due ACK.
+T3 follows the receiver through two registers of its own, ``ack_synced``
+(``rx_synced``) and ``ack_number`` (``rx_expected`` - 1), one edge late. R3
+updates ``rx_expected`` at the edge at which it raises ``rx_nak_request``, and
+T3 loads ``nak_due`` from that request an edge later, so the registers keep the
+ACK in step with the NAK. An ACK is due while ``ack_synced`` is high and
+``ack_number`` differs from the last number sent, or after ``rx_ack_request``.
+An ACK and a NAK raised by one R3 edge fall due in the same cycle, the NAK is
+picked first and the ACK at the next boundary. The ACK is not held back while a
+NAK is requested, because a NAK can fall due in every other cycle. Every data
+frame that T3 starts, new or resent, carries ``ack_valid`` = 1 and ``aux`` =
+``ack_number`` while ``ack_synced`` is high, and clears the due ACK.
 
 T3 also counts the new data frames whose last beat it has taken
 (``sent_next_seq``), which bounds the resend. An aborted frame is counted when
@@ -505,12 +529,12 @@ Signals between the TX units, all on ``core_clk``. A pulse lasts one cycle.
    * - ``replay_write``
      - 1
      - a row is written at this edge
-   * - ``in_frame``, ``frame_seq``, ``frame_start_row``, ``frame_rows``
-     - 1, 12, 8, 9
+   * - ``frame_start_row``, ``frame_rows``
+     - 8, 9
      - the frame being written
-   * - ``next_seq``, ``write_row``
-     - 12, 8
-     - the next number and the next row
+   * - ``write_row``
+     - 8
+     - the next row
    * - ``table_write``
      - 1
      - the frame table is written in this cycle
@@ -547,12 +571,12 @@ Signals between the TX units, all on ``core_clk``. A pulse lasts one cycle.
      - 1
      - a resend is requested or running
    * - ``send_restart_request``, ``send_restart_answer``,
-       ``restart_answer_seq``, ``restart_answer_tag``
-     - 1, 1, 12, 12
-     - pulses: send a RESTART frame, and the seq and aux of an answer
-   * - ``restart_request_tag``
+       ``restart_answer_tag``
+     - 1, 1, 12
+     - pulses: send a RESTART frame, and the aux of an answer
+   * - ``restart_tag``
      - 12
-     - tag of the next request, the count of requests sent
+     - tag of the latest request, which T3 sends (also to R3)
    * - ``replay_valid``, ``replay_ctl``, ``replay_sop``, ``replay_eop``,
        ``replay_continue``
      - 1, 16, 1, 1, 1
@@ -607,6 +631,9 @@ Signals between the TX units, all on ``core_clk``. A pulse lasts one cycle.
      - 1, 1, 12
      - pulse from R3: a RESTART request, or an answer that is taken, with its
        aux
+   * - ``restart_answer_taken``
+     - 1
+     - R3 takes an answer at this edge (not registered)
 
 In the 512-row derivative every row number in these tables (``frame_start_row``,
 ``write_row``, ``prefix_start_row``) is 9 bits, every count of rows or frames
