@@ -178,8 +178,7 @@ What it leaves out
   beats after a RESTART reaches the scheduler first. RX path, section
   Signals to the TX side, gives the reason why that changes no outcome. The
   model was not extended for it, and the argument is not model-checked.
-* The ``cfg_clk`` reset, changes of the control registers, and the B = 1
-  drop of short frames.
+* The ``cfg_clk`` reset and changes of the control registers.
 * Larger sizes. With a window of 3 the model reached 81 million states in
   446 s with one reset and over 106 million with two, so it was cut to the
   sizes above. Before the calm step each engine repeats a RESTART request by
@@ -452,10 +451,18 @@ specification should state them.
 * A NAK frame queued before a RESTART, or before the expected frame arrives
   cleanly, is still sent. The model found this harmless, since the link keeps
   order and the sender ignores numbers it does not hold.
-* Becoming live cancels a RESTART request that has not been sent yet.
-* The answer to a request carries the oldest frame kept when the answer is
-  sent. It is the first frame at the next boundary, so this equals the value
-  when the request is taken.
+* A RESTART request takes its tag when it falls due, before it is sent. From
+  then on only the answer to that request is taken, so no answer can make the
+  engine live while the request waits to be sent, and a request that has
+  fallen due is always sent. (The model still cancels a waiting request when
+  an answer is taken, which matters only with ``RESTART_TAGS`` off.)
+* The answer to a request carries the first data frame that the engine has
+  not yet sent whole, as it stands when the answer is sent. A cut frame counts
+  once its full copy has gone out. Taking the number when the request arrives
+  is wrong: the engine may still hold frames that it has written but not sent,
+  and the restarted peer would drop them as duplicates. The model sends whole
+  frames as single messages, so the only such frame in it is a cut frame that
+  waits for its full copy.
 * A NAK or timeout that names the frame being written (cut and waiting for
   rows) frees the frames before it and starts no resend. The frame's full copy
   follows when rows allow.

@@ -466,6 +466,8 @@ ruleset e : Engine do
     port[e].sendRequest := false;
   end;
 
+  -- The answer names the first data frame not yet sent whole, as it stands
+  -- now.
   rule "send restart answer"
     port[e].sendAnswer & Room(e)
   ==>
@@ -473,7 +475,7 @@ ruleset e : Engine do
   begin
     undefine m;
     m.kind := RESTART;
-    m.seq := Base(e);
+    m.seq := Plus(Base(e), SentCount(e));
     m.request := false;
     m.tag := port[e].answerTag;
     Send(e, m);
