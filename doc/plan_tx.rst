@@ -383,7 +383,7 @@ clear of the count cannot come between the tag sent and the tag compared. A
 clear at the edge at which a request falls due leaves the count at 0, and the
 request keeps the value from before it. The count survives a core reset.
 The ``cfg_clk`` reset clears it at its first edge and keeps it clear while the
-``core_clk`` domain is in reset too. Requests that go out while only the
+``core_clk`` domain is in reset too. Requests that fall due while only the
 ``cfg_clk`` domain is still in reset count on. The ``core_clk`` domain leaves a
 joint reset first, so its first request would otherwise share tag 0 with its
 first repeat. A request that a core reset cuts off between the scheduler and
