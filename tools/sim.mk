@@ -95,3 +95,24 @@ tx-checks:
 	cd $(PROJECT_DIR) && $(POPPY) $(SIM_RTL) $(TX_CHECKS_BENCH) \
 	    > $(TX_CHECKS_BUILD)/unchanged.log 2>&1 || { tail -20 $(TX_CHECKS_BUILD)/unchanged.log; exit 1; }
 	cd $(PROJECT_DIR) && python3 tests/tx_checks/case_results.py --bench pass $(TX_CHECKS_BUILD)/unchanged.log
+
+# BOUNDARIES = 1 must be refused at elaboration
+# The block is elaborated alone with the parameter at 2, which must pass, so that a failure at 1
+# can only come from the parameter check. At 1 the simulator must stop with an error that names
+# BOUNDARIES.
+.PHONY: boundaries-check
+
+BOUNDARIES_ELAB = cd $(PROJECT_DIR) && poppy elab --timescale 1ns/1ps --threads 1 $(addprefix +define+,$(RTL_DEFINES)) \
+    -v $(SIM_CELLS) $(SIM_MODELS) $(SIM_RTL) --top $(TOP)
+
+boundaries-check:
+	mkdir -p $(SIM_BUILD)
+	@echo "boundaries-check: $(TOP) with BOUNDARIES = 2"
+	$(BOUNDARIES_ELAB) -GBOUNDARIES=2 > $(SIM_BUILD)/boundaries_2.log 2>&1 \
+	    || { cat $(SIM_BUILD)/boundaries_2.log; echo "boundaries-check: BOUNDARIES = 2 does not elaborate"; exit 1; }
+	@echo "boundaries-check: $(TOP) with BOUNDARIES = 1"
+	if $(BOUNDARIES_ELAB) -GBOUNDARIES=1 > $(SIM_BUILD)/boundaries_1.log 2>&1; then \
+	    echo "boundaries-check: BOUNDARIES = 1 elaborates"; exit 1; fi
+	grep -E "error.*BOUNDARIES" $(SIM_BUILD)/boundaries_1.log \
+	    || { cat $(SIM_BUILD)/boundaries_1.log; echo "boundaries-check: BOUNDARIES = 1 failed without the parameter check's message"; exit 1; }
+	@echo "boundaries-check: BOUNDARIES = 1 refused"
