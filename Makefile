@@ -32,17 +32,17 @@ all: route
 # the checks that CI runs
 test: ci
 
-ci: check-lock check-netlists check-bench tx-checks check-eco1 eco1-cases eco1-cases-frozen xcheck xcheck-selftest ci-flow \
-    shift-coverage-selftest check-early ci-512
+ci: check-lock check-netlists check-bench tx-checks boundaries-check check-eco1 eco1-cases eco1-cases-frozen xcheck xcheck-selftest \
+    ci-flow shift-coverage-selftest check-early ci-512
 
 # the released netlists of releases 1.0 and 1.1 against their recorded checksums, before any flow runs
 check-netlists: synth eco1-synth
 	cd $(PROJECT_DIR) && sha256sum -c runs/netlists.sha256
 
-# the 512-row derivative: its bench with coverage and mutants, the TX checker cases, the counter cases, the reset check, and its flow
-# through global placement with the equivalence check and the early check
+# the 512-row derivative: its bench with coverage and mutants, the TX checker cases, the refusal of BOUNDARIES = 1, the counter
+# cases, the reset check, and its flow through global placement with the equivalence check and the early check
 ci-512:
-	$(MAKE) BLOCK=tarazed_llr_512 check-bench tx-checks counter-cases xcheck check-early
+	$(MAKE) BLOCK=tarazed_llr_512 check-bench tx-checks boundaries-check counter-cases xcheck check-early
 
 check-lock:
 	signoff lock

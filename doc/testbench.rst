@@ -58,7 +58,9 @@ Verilator, with coverage and mutants, when you type ``make check-bench``
        figures
    * - ``lanes``
      - frame ends in every lane and at every decoder offset, with two
-       frames and two ends in one beat (released block: seeds 1 and 2)
+       frames and two ends in one beat (released block: seeds 1 and 2),
+       an ACK and a NAK that fall due in one beat, and a new NAK due in
+       every other beat for 160 beats
    * - ``ring``
      - derivative only: a full window of one-row frames, every row in use,
        frames across rows 255 to 256 and 511 to 0, and resends of them by
@@ -70,18 +72,103 @@ Verilator, with coverage and mutants, when you type ``make check-bench``
        starts, longest frames both ways, and frames that the peer aborts
    * - ``resets``
      - each reset alone in mid traffic, an access in the first cycle after
-       each reset, and the peer's resets
+       each reset, and the peer's resets, also while new frames wait behind
+       a NAK resend, behind a cut frame's full copy and behind a frame cut
+       at its spill beat (`Link restart and order checks`_)
    * - ``reset_min``
-     - resets of the minimum length from a random start state
+     - resets of the minimum length from a random start state, and a
+       ``cfg_clk`` domain that enters reset at each edge from 8 before to 4
+       after the first request after a core reset
    * - ``loss``
      - lost and corrupted frames both ways, and resets while RESTART frames
        can be lost, at seeds 1 and 2
    * - ``timeouts``
-     - lost ACKs, NAKs and RESTART answers
+     - lost ACKs, NAKs and RESTART answers, and an answer 0 to 12 cycles
+       before the next request is due
    * - ``backpressure``
      - ``pcs_tx_ready`` low at random, in bursts and in alternate cycles
    * - ``csr``
      - registers, counters and their clear
+
+Link restart and order checks
+-----------------------------
+
+These checks follow the rules of the Interface specification, sections Link
+restart and Order at a frame boundary.
+
+RESTART answer
+   The TX checker marks a data frame *sent whole* when a copy of it leaves
+   on ``pcs_tx`` up to its last beat, so a cut copy does not count. An
+   answer must carry the number of the oldest admitted frame not yet sent
+   whole, or the next new number when every admitted frame has been sent
+   whole. Only the frames sent whole below the answer may be lost, so only
+   they are marked at risk in the scoreboard. A frame that the peer drops as
+   a duplicate after the answer, although it never left whole before it, is
+   then reported as skipped or never delivered. The peer model answers the
+   block's requests by the same rule, reckoned when its answer leaves.
+
+Answer and request
+   An answer that the bench's receiver takes makes the link live in the
+   model at once. When a request still follows on ``pcs_tx`` within 12
+   cycles, the engine made that request before it saw the answer, so the
+   model takes the answer back and the engine must stay not live. A rise
+   of ``mac_tx_ready`` between the answer and such a request, or after it,
+   is reported. A request more than 12 cycles after an answer that the
+   model took is reported as a request from a live engine.
+
+ACK and NAK in one beat
+   When one ``fec_rx`` beat both raises a new NAK and makes an ACK due, no
+   ACK of that value or above may leave, in an ACK frame or a data header,
+   before the NAK frame.
+
+The cases in the runs, and the first message that each gives when the rule
+is broken:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Run
+     - Case
+     - Message
+   * - ``resets``
+     - the peer's request during a NAK resend of 40 frames, with 2 new
+       frames written behind it
+     - ``pcs_tx: RESTART answer 395, the first data frame not yet sent whole
+       is 393``
+   * - ``resets``
+     - the peer's request 4, 10 and 16 cycles after an ACK frees rows for a
+       cut frame's full copy, with 2 short frames behind it
+     - ``pcs_tx: RESTART answer 440, the first data frame not yet sent whole
+       is 441``
+   * - ``resets``
+     - the peer's request 4 to 28 cycles after an ACK frees rows for the full
+       copy of a frame of three rows cut at its spill beat, with 2 short
+       frames behind it
+     - ``pcs_tx: RESTART answer 472, the first data frame not yet sent whole
+       is 471``
+   * - ``lanes``
+     - frames E and E + 1 of 100 bytes at decoder offset 4, E ending and
+       E + 1 lost in one beat
+     - ``pcs_tx: ACK frame carries ACK 1495 before NAK 1496..1496, which
+       fell due in the same fec_rx beat``
+   * - ``lanes``
+     - 80 frames far ahead, each followed by the expected frame
+     - ``NAKs in every other beat: N ACK frames for 80 frames delivered``,
+       with N below 40, or ``pcs_tx: ACK ... not sent within ... cycles``
+   * - ``timeouts``
+     - the answer to the latest of two requests 0 to 12 cycles before the
+       third is due
+     - ``mac_tx_ready high while the link is not live``
+   * - ``reset_min``
+     - ``cfg_clk`` domain entry from 8 edges before to 4 edges after the
+       first request's ``pcs_tx`` transfer, the peer answering at once
+     - ``pcs_tx: RESTART request tag 1 from a live engine``, then ``cfg
+       entry -2 edges from the request: request 2 repeats tag 1``
+
+The sweeps print their outcome, for example ``answer 0 to 12 cycles before
+the request, taken (T) or request sent (R)``, and the request's edge and tags
+at each ``cfg_clk`` entry.
 
 Checks of the sender with a margin
 ----------------------------------
@@ -224,6 +311,15 @@ message first, and the RTL must pass. It takes about 3 seconds.
 Set ``TX_CHECKS_TB`` to a copy of ``tb/`` to run the same cases against a
 changed checker, and ``TX_CHECKS_PATCH`` to another patch of the RTL.
 
+Boundaries per beat
+~~~~~~~~~~~~~~~~~~~
+
+``BOUNDARIES`` is 2 or 3. ``make boundaries-check`` elaborates the block alone
+in the simulator, first with ``BOUNDARIES`` at 2, which must pass, and then
+at 1, which must stop with an elaboration error that names ``BOUNDARIES``.
+A build at 1 that passes, or fails for another reason, fails the target. CI
+runs it for both blocks.
+
 Mutants
 -------
 
@@ -239,3 +335,9 @@ Weak points
   ``backpressure``, it accepts a freed frame long after the free.
 * The rows at an abort are counted on ``pcs_tx``, and the margin of four rows
   is the original check's, with no derivation of its own.
+* When the model takes back an answer that a request overtook, it takes back
+  the receiver's synchronization but not the ``mac_rx`` beats that it
+  expected in the cycles between. The runs send no data behind such an
+  answer.
+* The 12 cycles within which a request may overtake an answer are a margin of
+  the bench. The specification fixes no such figure.
