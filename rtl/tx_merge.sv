@@ -31,7 +31,6 @@ module tx_merge
   input  logic          send_restart_request,
   input  logic [11:0]   restart_request_tag,
   input  logic          send_restart_answer,
-  input  logic [11:0]   restart_answer_seq,
   input  logic [11:0]   restart_answer_tag,
   output logic          mid_new_frame,
   output logic          mid_new_frame_next,
@@ -85,7 +84,6 @@ module tx_merge
 
   // frames due
   logic                 answer_due;
-  logic [11:0]          answer_seq;
   logic [11:0]          answer_tag;
   logic                 request_due;
   logic                 nak_due;
@@ -93,6 +91,7 @@ module tx_merge
   logic [11:0]          nak_last;
   logic [11:0]          last_ack;
   logic                 ack_requested;
+  logic                 ack_synced;
   logic [11:0]          ack_number;
   logic                 ack_due;
 
@@ -180,8 +179,7 @@ module tx_merge
   end
 
   // acknowledgement due
-  assign ack_number = rx_expected - 12'd1;
-  assign ack_due = rx_synced && ((ack_number != last_ack) || ack_requested);
+  assign ack_due = ack_synced && ((ack_number != last_ack) || ack_requested);
 
   // order at a frame boundary
   assign boundary = !in_frame;
@@ -202,7 +200,7 @@ module tx_merge
   assign new_take = take && pick_new;
   assign replay_take = take && pick_replay;
 
-  assign stamp = rx_synced && ((pick_replay && skid_sop) || (pick_new && new_sop));
+  assign stamp = ack_synced && ((pick_replay && skid_sop) || (pick_new && new_sop));
   assign ack_sent = take && (pick_ack || stamp);
 
   // generated frames
@@ -211,9 +209,10 @@ module tx_merge
     generated_request = 1'b0;
     generated_seq = ack_number;
     generated_aux = 12'h000;
+    // An answer names the first new frame not yet sent whole, so that no frame below it is still to come.
     if (answer_due) begin
       generated_kind = KIND_RESTART;
-      generated_seq = answer_seq;
+      generated_seq = sent_next_seq;
       generated_aux = answer_tag;
     end else if (request_due) begin
       generated_kind = KIND_RESTART;
@@ -271,6 +270,8 @@ module tx_merge
       nak_due <= 1'b0;
       last_ack <= 12'hFFF;
       ack_requested <= 1'b0;
+      ack_synced <= 1'b0;
+      ack_number <= 12'hFFF;
       new_end_taken <= 1'b0;
       abort_taken <= 1'b0;
       restart_request_sent <= 1'b0;
@@ -305,6 +306,11 @@ module tx_merge
         nak_due <= 1'b0;
       end
 
+      // The receiver's number is followed one edge late, in step with nak_due, so that an ACK that falls
+      // due with a NAK never goes out ahead of it.
+      ack_synced <= rx_synced;
+      ack_number <= rx_expected - 12'd1;
+
       // ACK, in a frame of its own or in a data frame's header
       if (ack_sent) begin
         last_ack <= ack_number;
@@ -321,7 +327,6 @@ module tx_merge
   // frame fields held until sent
   always_ff @(posedge core_clk) begin
     if (send_restart_answer) begin
-      answer_seq <= restart_answer_seq;
       answer_tag <= restart_answer_tag;
     end
     if (rx_nak_request) begin
