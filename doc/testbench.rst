@@ -110,11 +110,12 @@ RESTART answer
 Answer and request
    An answer that the bench's receiver takes makes the link live in the
    model at once. When a request still follows on ``pcs_tx`` within 12
-   cycles, the engine made that request before it saw the answer, so the
+   cycles, plus one for each cycle in which ``pcs_tx_ready`` was low since
+   the answer, the request fell due before the engine saw the answer, so the
    model takes the answer back and the engine must stay not live. A rise
    of ``mac_tx_ready`` between the answer and such a request, or after it,
-   is reported. A request more than 12 cycles after an answer that the
-   model took is reported as a request from a live engine.
+   is reported. A later request after an answer that the model took is
+   reported as a request from a live engine.
 
 ACK and NAK in one beat
    When one ``fec_rx`` beat both raises a new NAK and makes an ACK due, no
@@ -167,8 +168,12 @@ is broken:
        entry -2 edges from the request: request 2 repeats tag 1``
 
 The sweeps print their outcome, for example ``answer 0 to 12 cycles before
-the request, taken (T) or request sent (R)``, and the request's edge and tags
-at each ``cfg_clk`` entry.
+the request, taken (T) or request sent (R)``, and the tags of the requests
+before the link is live at each ``cfg_clk`` entry. On both blocks an answer
+that arrives 7 or more cycles before the request is due is taken, and one
+that arrives 6 or fewer cycles before it is ignored. Every ``cfg_clk`` entry
+from 8 edges before to 4 edges after the request leaves one request, whose
+answer is taken.
 
 Checks of the sender with a margin
 ----------------------------------
