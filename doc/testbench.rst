@@ -308,7 +308,7 @@ message first, and the RTL must pass. It takes about 3 seconds.
      - fails
    * - ``backpressure`` run, sequencer aborting with up to 8 rows free
      - abort check
-     - W = 103 (256 rows), 113 (512 rows)
+     - W = 112 (256 rows), 80 (512 rows)
    * - ``backpressure`` run, RTL
      - passes
      - passes
