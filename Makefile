@@ -26,13 +26,13 @@ all: route
 # the checks that CI runs
 test: ci
 
-ci: check-lock check-bench tx-checks counter-cases counter-cases-selftest xcheck xcheck-selftest ci-flow \
+ci: check-lock check-bench tx-checks boundaries-check counter-cases counter-cases-selftest xcheck xcheck-selftest ci-flow \
     shift-coverage-selftest check-early ci-512
 
-# the 512-row derivative: its bench with coverage and mutants, the TX checker cases, the counter cases, the reset check, and its flow
-# through global placement with the equivalence check and the early check
+# the 512-row derivative: its bench with coverage and mutants, the TX checker cases, the refusal of BOUNDARIES = 1, the counter
+# cases, the reset check, and its flow through global placement with the equivalence check and the early check
 ci-512:
-	$(MAKE) BLOCK=tarazed_llr_512 check-bench tx-checks counter-cases xcheck check-early
+	$(MAKE) BLOCK=tarazed_llr_512 check-bench tx-checks boundaries-check counter-cases xcheck check-early
 
 check-lock:
 	signoff lock
