@@ -31,9 +31,14 @@ set_case_analysis 0 [get_ports test_mode]
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
-# The SRAMs have a typical view only, so they carry twice the derate of the cells.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+# The SRAMs have a typical view only, so they carry twice the derate of the cells, on their arcs and on
+# their own setup and hold times. The timer scales a hold time by the early check derate and a setup time
+# by the late one, so both are 1.10, which takes the views' 50 ps to 55 ps.
+set sram_views [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+set_timing_derate -early -cell_delay 0.90 $sram_views
+set_timing_derate -late -cell_delay 1.10 $sram_views
+set_timing_derate -early -cell_check 1.10 $sram_views
+set_timing_derate -late -cell_check 1.10 $sram_views
 
 # port drivers and loads
 set east_inputs [get_ports -filter "direction == input" {pcs_* fec_*}]
