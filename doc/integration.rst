@@ -482,8 +482,10 @@ Typical-only SRAM views
 -----------------------
 
 The nine SRAMs have a typical Liberty view only, which serves every corner
-with a 10% derate in place of the cells' 5%. The following therefore rest on
-it and are estimates:
+with a 10% derate in place of the cells' 5%. The constraints of both modes,
+the hand-off SDCs included, apply it to the SRAMs' delays and to their own
+setup and hold times, so the view's 50 ps checks are timed as 55 ps. The
+following therefore rest on it and are estimates:
 
 * the SRAM read and write paths inside the block, in every Liberty model,
   and the block's setup and hold figures where those paths bind

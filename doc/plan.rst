@@ -162,10 +162,12 @@ from a holding register that also answers reads of the pending half. The free
 cycles serve the ACK and replay reads.
 
 Both macros read one cycle after the address, with 218 ps from clock to output
-and 50 ps of setup and hold. Their Liberty views are typical only. They carry a
-10% derate, and the figures that rest on them are estimates. The model drives
-unknown read data in a cycle without a read, and T3 therefore takes replay data
-into its skid register in the cycle after each read.
+and 50 ps of setup and hold. Their Liberty views are typical only, so the
+constraints of both modes give them a 10% derate, twice the cells' 5%. It
+covers their delays and their own setup and hold times, which are timed as
+55 ps at every corner. The figures that rest on these views are estimates. The
+model drives unknown read data in a cycle without a read, and T3 therefore
+takes replay data into its skid register in the cycle after each read.
 
 The read and write paths at the slow corner leave the time below for wires and
 repeaters. The SRAM clock pins run 40 to 60 ps ahead of the registers (see
