@@ -11,7 +11,9 @@ review of the plan with the ACK taken at R1 and the two-row start. The fixes
 are part of the Interface specification and the Design plan. Later changes of the architecture
 are reviewed the same way, and their rows are added to the table. Row E1 is a
 fault of the released scan shift constraints, found after release 1.1, and row
-E2 the over-fix of the released hold repair, found after release 1.2. Rows V1
+E2 the over-fix of the released hold repair, found after release 1.2. Rows F1
+to F6 are faults of releases 1.3 and 2.1 found at the ports and in the
+constraints, and releases 1.4 and 2.2 carry their fixes. Rows V1
 to V4 come from the review of the plan of the 512-row derivative,
 ``tarazed_llr_512``. Their checks run on the derivative's testbench and
 layout, and ``runs/`` records them. Rows B1 and B2 are two checks of the
@@ -28,8 +30,8 @@ bands, and its layout's global routing ends with no edge over. Two points stay
 open: nothing holds the multiplexers to their lanes after placement, and
 crosstalk on the read bits is not checked.
 
-Every testbench run in the table passes on the RTL of commit f51639d, the
-models pass (``make model``), and the flow runs are those of ``runs/``. The
+Every testbench run in the table passes on the RTL of releases 1.4 and 2.2,
+the models pass (``make model``), and the flow runs are those of ``runs/``. The
 workload figures of rows S3, S6 and C4 are of that RTL with the two-way windows
 of long and mixed frames in the workload run. A row that is
 still open says so. The message model is the model of the retry protocol between two
@@ -572,6 +574,64 @@ reset alone.
      - ``scripts/lane_map.py``, ``scripts/corridor_timing.tcl`` and
        ``scripts/corridor_parasitics.py`` on release 2.0's layout (run 035); no
        crosstalk check
+   * - F1
+     - The peer resets and requests a RESTART while T1 has written frames
+       that the merge has not yet sent whole (frames behind a cut frame that
+       waits for rows, new frames behind a NAK resend, or a frame cut at its
+       spill beat). The answer named the frame that T1 was writing, beyond
+       those frames, and the restarted peer dropped them as duplicates
+       although they had never been on the link.
+     - serious
+     - The answer carries the first data frame that the TX has not yet sent
+       whole when the answer goes out, from T3's own count of frames whose
+       last beat it has taken. The message model answers the same way.
+     - ``+test=resets`` (three forms, both blocks), ``make model``
+   * - F2
+     - One ``fec_rx`` beat delivers frame E cleanly and loses E + 1. The ACK
+       of E went out ahead of the NAK of E + 1, because the merge formed the
+       ACK from the receiver's number of that edge and registered the NAK
+       request an edge later.
+     - minor
+     - The merge follows the receiver's number one edge late, in step with
+       the NAK, so the NAK goes first and the ACK right after it, also when a
+       new NAK falls due every other beat.
+     - ``+test=lanes``
+   * - F3
+     - The answer to request n arrives 3 to 6 cycles before request n + 1
+       leaves. The block sent request n + 1 and also went live, so the peer
+       took the request as a new restart.
+     - serious
+     - A request takes its tag when it falls due, and it cannot fall due at
+       the edge at which an answer is taken or at the next one, so exactly
+       one of the two is acted on.
+     - ``+test=timeouts`` (arrival swept 0 to 12 cycles before the request)
+   * - F4
+     - The cfg_clk domain enters reset at the edge at which T3 takes the first
+       request after a core reset. The answer to that request was ignored, and
+       the next request repeated its tag.
+     - minor
+     - T3 sends the tag register that the receiver compares, loaded with the
+       request when it falls due, so a clear of the request counter cannot
+       come between them.
+     - ``+test=reset_min`` (entry swept from 8 cycles before to 4 after the
+       request)
+   * - F5
+     - With one frame boundary per beat, a short frame that starts and ends
+       in a beat in which another frame ends is dropped and NAKed. Short
+       frames back to back then moved about one frame per NAK round trip.
+     - serious
+     - ``BOUNDARIES`` takes 2 or 3, and the RTL stops at elaboration on any
+       other value.
+     - ``make boundaries-check``
+   * - F6
+     - The SRAMs' own setup and hold times carried no derate: the
+       ``-cell_delay`` derate of the constraints leaves a typical view's 50 ps
+       checks at 50 ps, while the hold budget at an SRAM input counts 55 ps.
+     - minor
+     - Both modes and the hand-off constraints set ``-cell_check`` 1.10 on
+       the SRAMs, and the layouts of releases 1.4 and 2.2 are repaired and
+       signed off with it.
+     - run 040 (slack at SS, TT and FF in both modes, both blocks)
 
 The review of the plan with the ACK at R1 and the two-row start (rows D1 to D5)
 also found sound, among others: an ACK taken at R1 rests on the same trusted
