@@ -600,7 +600,7 @@ Writes to RO registers have no effect and answer ``OKAY``.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4C4C5201 (release 1.0), 0x4C4C5202 (1.1 to 1.3)
+     - 0x4C4C5201 (release 1.0), 0x4C4C5202 (1.1 to 1.3), 0x4C4C5203 (1.4)
      - block identity and version
    * - 0x004
      - ``RETRY_WINDOW``
@@ -790,7 +790,7 @@ strobes and clears, is the same.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4C4C5301
+     - 0x4C4C5301 (releases 2.0 and 2.1), 0x4C4C5302 (2.2)
      - block identity and version
    * - 0x004
      - ``RETRY_WINDOW``
@@ -822,8 +822,14 @@ two blocks place the ``STATUS`` fields differently.
    * - 0x4C4C5202
      - ``tarazed_llr`` releases 1.1 to 1.3
      - saturate
+   * - 0x4C4C5203
+     - ``tarazed_llr`` release 1.4
+     - saturate
    * - 0x4C4C5301
-     - ``tarazed_llr_512``
+     - ``tarazed_llr_512`` releases 2.0 and 2.1
+     - saturate
+   * - 0x4C4C5302
+     - ``tarazed_llr_512`` release 2.2
      - saturate
 
 The counters are 32 bits wide, run on ``core_clk`` and are cleared by

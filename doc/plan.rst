@@ -821,16 +821,14 @@ the SRAMs take 45.98% of the core.
 synthesis and in the testbench), and without the define every file elaborates
 exactly as for ``tarazed_llr``. It is hardened as its own flat level with its
 own sign-off configuration. It keeps the ports, clocks, modes, ranks,
-latencies and budgets of release 1.3, and the event counters that stop at
+latencies and budgets of ``tarazed_llr``, and the event counters that stop at
 0xFFFFFFFF. The replay buffer doubles to 512 rows (64 KiB, 482 ns of traffic),
 because 256 rows hold the testbench's loop but not a long frame on top of it,
 which kept frames of 1,518 to 9,216 bytes near three quarters of the rate
 (`Replay rows and the ACK loop`_).
 
-The released block must build as before from the same commit. CI compares the
-synthesized netlists of releases 1.0 and 1.1 with their recorded checksums
-before the flow runs, and ``make signoff`` rebuilds the released layouts and
-checks them against their recorded DEF checksums.
+Both blocks build from the same commit, and ``make signoff`` rebuilds both
+layouts and checks them against their recorded DEF checksums.
 
 .. list-table::
    :header-rows: 1
@@ -854,8 +852,8 @@ checks them against their recorded DEF checksums.
      - 1 to 256, reset 256
      - 1 to 512, reset 512
    * - ``ID``
-     - 0x4C4C5202 (release 1.3)
-     - 0x4C4C5301
+     - 0x4C4C5203 (release 1.4)
+     - 0x4C4C5302
    * - SRAMs placed
      - 9
      - 17

@@ -93,9 +93,12 @@ Counters and the clear toggle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each counter adds its event input to its value at every ``core_clk`` edge and
-wraps at 2\ :sup:`32` (the 512-row derivative saturates, see
-`Control registers of the derivative`_). Each has its own clock gate, enabled
-by a nonzero event, a clear or the reset, so an idle counter does not toggle.
+stops at 0xFFFFFFFF. Its sum is formed with one bit more, and when that bit is
+set the counter loads 0xFFFFFFFF in place of the sum, so an increment of up to
+4,096 that would pass the top stops there. The clear acts before the sum, so a
+write clears a saturated counter and an event at the clearing edge still
+counts after it. Each counter has its own clock gate, enabled by a nonzero
+event, a clear or the reset, so an idle counter does not toggle.
 
 .. list-table::
    :header-rows: 1
@@ -292,7 +295,7 @@ this.
 Control registers of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With ``TARAZED_LLR_512`` defined, ``csr_axil`` returns ``ID`` 0x4C4C5301 and
+With ``TARAZED_LLR_512`` defined, ``csr_axil`` returns ``ID`` 0x4C4C5302 and
 the row-dependent settings and status take one bit more. The units, their
 clocks and their crossings are otherwise as above.
 
@@ -317,12 +320,3 @@ clocks and their crossings are otherwise as above.
    * - paths between the clocks
      - 39 clamped bits and 20 status bits
      - 40 clamped bits and 22 status bits
-   * - counters
-     - wrap at 2\ :sup:`32`
-     - stop at 0xFFFFFFFF
-
-Each counter of the derivative forms its sum with one bit more. When that bit
-is set, the counter loads 0xFFFFFFFF in place of the sum, so an increment of
-up to 4,096 that would pass the top stops there. The clear acts before the
-sum, as above, so a write clears a saturated counter and an event at the
-clearing edge still counts after it.
