@@ -35,6 +35,10 @@ foreach {name pattern} {mac mac_* pcs pcs_* fec fec_* axi s_axil_* scan scan_* r
     }
 }
 
+# add the SRAM inputs, whose own checks carry the SRAM derate
+set srams [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
+dict set groups to_sram [list -to [get_pins -of_objects $srams -filter "direction == input && lib_pin_name != clk"]]
+
 # report the worst path of each group, check and corner
 set stream [open $::env(SDC_RESULT) w]
 foreach corner $corners {
