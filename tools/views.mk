@@ -19,7 +19,7 @@ VIEWS = $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef _ss.lib _tt.lib _ff.lib .v .sp
 VIEWS_SESSIONS = $(VIEWS_CORNERS:%=$(VIEWS_CHECK)/wrapper_%.txt) \
     $(foreach mode,$(VIEWS_MODES),$(VIEWS_CHECK)/timing_$(mode)_project.txt $(VIEWS_CHECK)/timing_$(mode)_handoff.txt)
 
-.PHONY: views views-selftest views-sdc-selftest views-ff-selftest
+.PHONY: views views-selftest views-sdc-selftest views-derate-selftest views-ff-selftest
 
 views: $(VIEWS) $(VIEWS_SESSIONS)
 	python3 $(PROJECT_DIR)/scripts/check_views.py $(VIEWS_DIR) --top $(TOP) --wrapper-results $(VIEWS_CHECK) \
@@ -48,8 +48,8 @@ $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_RESULTS)/6_final.odb $(PROJECT_DIR)/tools/write
 	    > $(VIEWS_DIR)/logs/lef.log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/lef.log; exit 1; }
 	grep "^views:" $(VIEWS_DIR)/logs/lef.log
 
-# The models are written without the port drivers, since the model would count the clock port's driver
-# into every arc.
+# The models are written without the port drivers, so that a model writer that counts the clock port's
+# driver into every arc cannot do so. laypnr 0.25.0 wrote the same FF model with and without them.
 $(VIEWS_DIR)/work/func_model.sdc: $(PROJECT_DIR)/constraints/func.sdc
 	mkdir -p $(VIEWS_DIR)/work
 	sed '/^set_driving_cell/d' $< > $@
@@ -144,6 +144,29 @@ views-sdc-selftest: $(VIEWS_SDC_SELFTEST)/timing_func_handoff.txt $(VIEWS_CHECK)
 	    echo "views-sdc-selftest: the check passed a hand-off SDC without '$(VIEWS_DROPPED_DELAY)'"; exit 1; fi
 	grep "FAIL" $(VIEWS_SDC_SELFTEST)/check.log
 	echo "views-sdc-selftest: pass"
+
+# A hand-off SDC without the SRAM check derate must fail the comparison of the functional mode at the SRAM
+# inputs, for setup and for hold.
+VIEWS_DERATE_SELFTEST = $(VIEWS_DIR)/derate_selftest
+
+$(VIEWS_DERATE_SELFTEST)/$(TOP)_func.sdc: $(VIEWS_DIR)/$(TOP)_func.sdc
+	rm -rf $(VIEWS_DERATE_SELFTEST)
+	mkdir -p $(VIEWS_DERATE_SELFTEST)
+	grep -v -e '-cell_check' $< > $@ || true
+	test $$(( $$(wc -l < $<) - $$(wc -l < $@) )) -eq 2
+
+$(VIEWS_DERATE_SELFTEST)/timing_func_handoff.txt: $(VIEWS_DERATE_SELFTEST)/$(TOP)_func.sdc $(VIEWS_TIMING_INPUTS)
+	$(call views_sdc_timing,handoff)
+
+views-derate-selftest: $(VIEWS_DERATE_SELFTEST)/timing_func_handoff.txt $(VIEWS_CHECK)/timing_func_project.txt
+	ln -sf $(VIEWS_CHECK)/timing_func_project.txt $(VIEWS_CHECK)/timing_func_project.log $(VIEWS_DERATE_SELFTEST)/
+	if python3 $(PROJECT_DIR)/scripts/check_views.py $(VIEWS_DIR) --top $(TOP) --no-gds --modes func \
+	        --timing-results $(VIEWS_DERATE_SELFTEST) > $(VIEWS_DERATE_SELFTEST)/check.log; then \
+	    echo "views-derate-selftest: the check passed a hand-off SDC without the SRAM check derate"; exit 1; fi
+	grep "FAIL func .* to_sram" $(VIEWS_DERATE_SELFTEST)/check.log
+	grep -q "FAIL func [A-Z]* max to_sram" $(VIEWS_DERATE_SELFTEST)/check.log
+	grep -q "FAIL func [A-Z]* min to_sram" $(VIEWS_DERATE_SELFTEST)/check.log
+	echo "views-derate-selftest: pass"
 
 # An FF model that carries the slow clock-to-output, here the SS model itself, must fail the corner order of
 # the clock-to-output arcs.
