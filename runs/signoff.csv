@@ -1,20 +1,20 @@
 name,figure,value
 tarazed_llr,bench_rx_latency_cycles,5
 tarazed_llr,bench_rx_throughput_pct,100
-tarazed_llr,bench_twoway_ack_frames,7
-tarazed_llr,bench_twoway_long_ack_frames,15
+tarazed_llr,bench_twoway_ack_frames,9
+tarazed_llr,bench_twoway_long_ack_frames,22
 tarazed_llr,bench_twoway_long_loop_link_in_mean_cycles,124
 tarazed_llr,bench_twoway_long_loop_link_out_mean_cycles,122
 tarazed_llr,bench_twoway_long_loop_peer_rx_mean_cycles,0
-tarazed_llr,bench_twoway_long_loop_peer_wait_max_cycles,36
-tarazed_llr,bench_twoway_long_loop_peer_wait_mean_cycles,9
+tarazed_llr,bench_twoway_long_loop_peer_wait_max_cycles,27
+tarazed_llr,bench_twoway_long_loop_peer_wait_mean_cycles,6
 tarazed_llr,bench_twoway_long_loop_peer_wait_min_cycles,0
-tarazed_llr,bench_twoway_long_loop_turnaround_max_cycles,282
-tarazed_llr,bench_twoway_long_loop_turnaround_mean_cycles,255
+tarazed_llr,bench_twoway_long_loop_turnaround_max_cycles,273
+tarazed_llr,bench_twoway_long_loop_turnaround_mean_cycles,252
 tarazed_llr,bench_twoway_long_loop_turnaround_min_cycles,246
-tarazed_llr,bench_twoway_long_mac_accept_pct,71
-tarazed_llr,bench_twoway_long_peer_delivered_pct,67
-tarazed_llr,bench_twoway_long_tx_throughput_pct,81
+tarazed_llr,bench_twoway_long_mac_accept_pct,67
+tarazed_llr,bench_twoway_long_peer_delivered_pct,70
+tarazed_llr,bench_twoway_long_tx_throughput_pct,77
 tarazed_llr,bench_twoway_loop_link_in_mean_cycles,124
 tarazed_llr,bench_twoway_loop_link_out_mean_cycles,122
 tarazed_llr,bench_twoway_loop_peer_rx_mean_cycles,0
@@ -29,15 +29,15 @@ tarazed_llr,bench_twoway_mix_ack_frames,26
 tarazed_llr,bench_twoway_mix_loop_link_in_mean_cycles,124
 tarazed_llr,bench_twoway_mix_loop_link_out_mean_cycles,122
 tarazed_llr,bench_twoway_mix_loop_peer_rx_mean_cycles,0
-tarazed_llr,bench_twoway_mix_loop_peer_wait_max_cycles,50
-tarazed_llr,bench_twoway_mix_loop_peer_wait_mean_cycles,8
+tarazed_llr,bench_twoway_mix_loop_peer_wait_max_cycles,60
+tarazed_llr,bench_twoway_mix_loop_peer_wait_mean_cycles,11
 tarazed_llr,bench_twoway_mix_loop_peer_wait_min_cycles,0
-tarazed_llr,bench_twoway_mix_loop_turnaround_max_cycles,296
-tarazed_llr,bench_twoway_mix_loop_turnaround_mean_cycles,254
+tarazed_llr,bench_twoway_mix_loop_turnaround_max_cycles,306
+tarazed_llr,bench_twoway_mix_loop_turnaround_mean_cycles,257
 tarazed_llr,bench_twoway_mix_loop_turnaround_min_cycles,246
-tarazed_llr,bench_twoway_mix_mac_accept_pct,63
-tarazed_llr,bench_twoway_mix_peer_delivered_pct,71
-tarazed_llr,bench_twoway_mix_tx_throughput_pct,74
+tarazed_llr,bench_twoway_mix_mac_accept_pct,68
+tarazed_llr,bench_twoway_mix_peer_delivered_pct,70
+tarazed_llr,bench_twoway_mix_tx_throughput_pct,76
 tarazed_llr,bench_twoway_peer_delivered_pct,99
 tarazed_llr,bench_twoway_tx_throughput_pct,99
 tarazed_llr,bench_tx_latency_cycles,4
@@ -63,19 +63,19 @@ tarazed_llr,bench_tx_mac_accept_long_pct,71
 tarazed_llr,bench_tx_mac_accept_pct,99
 tarazed_llr,bench_tx_throughput_long_pct,76
 tarazed_llr,bench_tx_throughput_pct,100
-tarazed_llr,cell_area_um2,9827.98
+tarazed_llr,cell_area_um2,9786.02
 tarazed_llr,core_area_um2,43851.1
 tarazed_llr,die_area_um2,45690.3
 tarazed_llr,excepted_endpoints,38
 tarazed_llr,exceptions,10
-tarazed_llr,hold_slack_ns,0.008208
+tarazed_llr,hold_slack_ns,0.007365
 tarazed_llr,max_delays_ns,6.44
 tarazed_llr,period_ns,0.941176
-tarazed_llr,power_mw,102.225
-tarazed_llr,setup_slack_ns,0.047541
-tarazed_llr,synth_cells,48315
-tarazed_llr,timed_endpoints,75055
-tarazed_llr,wire_length_um,814859
+tarazed_llr,power_mw,101.445
+tarazed_llr,setup_slack_ns,0.048865
+tarazed_llr,synth_cells,48432
+tarazed_llr,timed_endpoints,75162
+tarazed_llr,wire_length_um,817241
 tarazed_llr-eco1,bench_rx_latency_cycles,5
 tarazed_llr-eco1,bench_rx_throughput_pct,100
 tarazed_llr-eco1,bench_twoway_ack_frames,7
