@@ -295,16 +295,16 @@ tarazed_llr_512,bench_tx_mac_accept_long_pct,100
 tarazed_llr_512,bench_tx_mac_accept_pct,99
 tarazed_llr_512,bench_tx_throughput_long_pct,100
 tarazed_llr_512,bench_tx_throughput_pct,100
-tarazed_llr_512,cell_area_um2,10383.4
+tarazed_llr_512,cell_area_um2,10443.8
 tarazed_llr_512,core_area_um2,68639.9
 tarazed_llr_512,die_area_um2,70936.4
 tarazed_llr_512,excepted_endpoints,38
 tarazed_llr_512,exceptions,10
-tarazed_llr_512,hold_slack_ns,0.006296
+tarazed_llr_512,hold_slack_ns,0.009608
 tarazed_llr_512,max_delays_ns,6.44
 tarazed_llr_512,period_ns,0.941176
-tarazed_llr_512,power_mw,177.933
-tarazed_llr_512,setup_slack_ns,0.047115
-tarazed_llr_512,synth_cells,49604
-tarazed_llr_512,timed_endpoints,77757
-tarazed_llr_512,wire_length_um,1.25979e+06
+tarazed_llr_512,power_mw,179.572
+tarazed_llr_512,setup_slack_ns,0.038492
+tarazed_llr_512,synth_cells,49527
+tarazed_llr_512,timed_endpoints,77996
+tarazed_llr_512,wire_length_um,1.3176e+06
