@@ -12,9 +12,9 @@ plan.
 Releases
 --------
 
-Four releases of the block exist. They share the outline, the pins, the
-ports, the clock trees, the scan chains and the functional timing budgets, so
-any one drops into the same place at the chip.
+Release 1.4 is the current release of the block. Every release of it has the
+same outline, pins, ports, clocks, modes, scan chain count and functional timing
+budgets, so any one drops into the same place at the chip.
 
 .. list-table::
    :header-rows: 1
@@ -23,64 +23,98 @@ any one drops into the same place at the chip.
      - Commit
      - ``ID`` (0x000)
      - Event counters (0x020 to 0x044)
+     - Layout
    * - 1.0
      - f465558
      - 0x4C4C5201
      - wrap from 0xFFFFFFFF to 0
+     - run 018
    * - 1.1
      - 9acdc9b
      - 0x4C4C5202
      - stop at 0xFFFFFFFF
+     - release 1.0's with ECO 1 (run 021)
    * - 1.2
      - 3b86b43
      - 0x4C4C5202
      - stop at 0xFFFFFFFF
+     - release 1.1's
    * - 1.3
      - 42d36c1
      - 0x4C4C5202
      - stop at 0xFFFFFFFF
+     - release 1.2's with area and power recovered (run 028)
+   * - 1.4
+     - this commit
+     - 0x4C4C5203
+     - stop at 0xFFFFFFFF
+     - new (run 040)
 
-Releases 2.0 (commit ec2c904) and 2.1 (commit ec81a67), both with ``ID``
-0x4C4C5301, are the 512-row derivative, ``tarazed_llr_512``, with its own
-outline, pins spread over longer edges and clock trees; section 512-row
-derivative describes it. Release 2.1 has release 2.0's RTL, outline and pins on
-a new layout and replaces it.
+Releases 2.0, 2.1 and 2.2 are the 512-row derivative, ``tarazed_llr_512``,
+with its own outline, pins and clock trees. Section 512-row derivative
+describes it, and release 2.2 is built from the same commit as release 1.4.
 
-Software tells the releases of ``tarazed_llr`` apart by reading ``ID``. In release 1.1 an increment
-that would take a counter past 0xFFFFFFFF leaves it at 0xFFFFFFFF until a
-write or ``core_rst_n`` clears it, whatever the size of the increment. On a
-failing link ``UNCORR_CODEWORDS`` can grow by up to four a cycle, so a wrapping
-counter could return to a small value within about a second, and software that
-polls more slowly would read a failing link as a clean one. A clear still acts
-as before, and an event at the clearing edge still counts after it. Nothing
-else changes in function.
+Release 1.4 mends five faults of release 1.3 that are seen at the ports
+(Design review, rows F1 to F5):
 
-Release 1.1 is a functional ECO on the routed layout of release 1.0. Its 344
-new gates and two delay cells sit in sites that fill cells held, every cell of
-release 1.0 keeps its place, and no register was added, so the clock trees and
-the scan chains are those of release 1.0. The ECO also gave 18 gates near the
-counters another threshold in the same footprint. The hand-off views of every
-release come from the same target. At release 1.2's commit, ``make handoff``
-builds the views of release 1.0's layout into ``build/views``, with the
-corrected shift constraints, and ``make handoff LAYOUT_VARIANT=eco1`` builds
-release 1.2's into ``build/views-eco1``. Each earlier release's own views come
-from its own commit. Use the views of the layout that you place, because the
-Liberty models of the two layouts differ, most at the ``s_axil_araddr`` and
-``s_axil_arvalid`` inputs (up to 28 ps at SS), which the new ``ID`` decode
-loads.
+* The seq of a RESTART answer is the first data frame that the TX has not
+  yet sent whole. Release 1.3 named the frame that the TX was writing, so a
+  restarted peer dropped frames that had never been on the link as duplicates.
+* When one ``fec_rx`` beat makes both an ACK and a NAK due, the NAK frame goes
+  out first and the ACK right after it.
+* An answer to a RESTART request and the next request are never both acted
+  on. An answer taken before the next request falls due, or at that edge,
+  keeps the request from being sent.
+* A reset of the ``cfg_clk`` domain at the edge at which a request is taken
+  no longer makes the block ignore the answer or repeat the tag in its next
+  request.
+* ``BOUNDARIES`` must be 2 or 3, and the RTL stops at elaboration on any other
+  value (section Instantiating the block).
 
-Release 1.2 is the layout of release 1.1, unchanged, with corrected scan
-shift constraints and the hand-off views built from them. The shift
-constraints of releases 1.0 and 1.1 held ``scan_en`` at 1 on its port. That
-value reaches the ``SE`` pins of the clock gates, and a timer that disables a
-Liberty arc without a condition whenever another arc between the same pins has
-a true condition (OpenSTA 3.1 does) then passes only the falling edge of
-``shift_clk`` through every gate. In such a timer 16,389 of the 17,042 scan
-elements had no shift check. The sign-off timing of releases 1.0 and 1.1 kept
-every clock-gate arc and timed all of them, so their layouts met shift timing
-as released. If you took ``tarazed_llr_shift.sdc`` of release 1.0 or 1.1,
-replace it with the file of release 1.2, or make the same two changes in your
-own copy:
+Each of the first four faults lies in the engine that sends the frame
+concerned, so a link is clear of them only when both of its ends carry release
+1.4 or 2.2. The link format, the rules for the MAC, the PCS and the decoder,
+and every register but ``ID`` are unchanged. Software finds release 1.4 by its
+``ID``, 0x4C4C5203. The event counters saturate as in releases 1.1 to 1.3, now
+from the RTL itself rather than from ECO 1.
+
+The SRAMs' own setup and hold checks now carry the 10% derate of their
+typical-only views in both modes, in the layout's repair and in the hand-off
+constraints (Design review, row F6, and section Typical-only SRAM views).
+
+Release 1.4 has a new layout from ``make route`` (run 040), made with release
+1.0's layout flow and without the recovery stage of release 1.3. Its clock
+trees, scan order, cells, Liberty models and parasitics are therefore new, and
+you must take every view from ``make handoff`` at this commit. Against release
+1.3 its hold-fix cells take 6.14% of the standard-cell area in place of 4.48%,
+and the workload run draws 101.45 mW at TT in place of 101.75 mW. In run 040
+the whole run of the sign-off command gave SIGNOFF PASS on the layouts of
+releases 1.4 and 2.2, and the project's own scripts passed on both.
+
+Releases 1.0 to 1.3 and 2.1 build only at their own commits, and commit
+eeca44a builds all of them. ECO 1 and the recovery (``make eco1`` and
+``make recover``) and the variants ``make handoff LAYOUT_VARIANT=eco1`` and
+``LAYOUT_VARIANT=recover`` do not exist at this commit. If you place an
+earlier release, take its views and this guide from its commit, and note these
+points:
+
+* The event counters of release 1.0 wrap from 0xFFFFFFFF to 0. On a failing
+  link ``UNCORR_CODEWORDS`` grows by up to four a cycle and can return to a
+  small value within about a second, so software that polls release 1.0 must
+  allow for the wrap. From release 1.1 a counter stops at 0xFFFFFFFF until a
+  write or ``core_rst_n`` clears it.
+* The layout of release 1.3 at commit e8c94b4 is withdrawn. If you took its
+  views, take those of commit 42d36c1.
+
+The scan shift constraints of releases 1.0 and 1.1 held ``scan_en`` at 1 on
+its port. That value reaches the ``SE`` pins of the clock gates, and a timer
+that disables a Liberty arc without a condition whenever another arc between
+the same pins has a true condition (OpenSTA 3.1 does) then passes only the
+falling edge of ``shift_clk`` through every gate. In such a timer 16,389 of
+the 17,042 scan elements had no shift check. The layouts themselves met shift
+timing as released. If you took ``tarazed_llr_shift.sdc`` of release 1.0 or
+1.1, replace it with the file of release 1.2, or make the same two changes in
+your own copy:
 
 * Put the case value 1 on the ``SE`` pins of the scan flops (the SDFH cells)
   in place of the ``scan_en`` port, so that the clock gates' ``SE`` pins stay
@@ -88,30 +122,17 @@ own copy:
 * Give ``scan_en`` the scan pins' budget on ``shift_clk`` (4,000 ps maximum,
   0 ps minimum), since the clock gates' ``SE`` checks now start there.
 
-Release 1.3 is release 1.2 with area and power recovered on the routed
-layout. Its function, registers, ``ID``, outline, pins, clock trees, scan
-chains, budgets and constraints are release 1.2's. It has 2,742 fewer delay
-cells, 3,537 smaller cells and 1,128 cells on the regular threshold, two new
-buffers on the enables of the merge's output clock gates and 29 new cells in
-all, with 292.5 um2 less standard-cell area and 0.48 mW less at TT on the
-workload. Every cell that stays keeps its place. You change nothing in the
-integration but the views: take release 1.3's GDS, LEF, Liberty, netlist and
-SPEF from ``make handoff LAYOUT_VARIANT=recover``. Its Liberty models come from its
-own layout, where the cells behind some pins changed. Its setup slack is at or
-over release 1.2's in every scene, and its hold slack is 9.1 ps at worst. An
-earlier layout of release 1.3, at commit e8c94b4, read setup at TT 1.4 ps
-under release 1.2's on ``pcs_tx_ready`` and is withdrawn; if you took its views,
-take those of commit 42d36c1.
-
-The functional constraints of release 1.2 equal those of release 1.1, and its
-Liberty models, netlist, SPEF, LEF and GDS are built from the same layout.
+Every later release, 2.0 to 2.2 included, carries the corrected shift
+constraints.
 
 Instantiating the block
 -----------------------
 
-The block is hardened with ``BOUNDARIES`` at 2, which is also the default. Do
-not override it, because another value changes the MAC RX ports and needs a new
-layout.
+The block is hardened with ``BOUNDARIES`` at 2, which is also the default.
+From release 1.4 the RTL takes 2 or 3 and stops at elaboration on any other
+value, because with one slot a short frame that starts and ends in a beat in
+which another frame ends would be dropped and NAKed. Leave it at 2 in your
+simulations too, since 3 widens the MAC RX slot ports and needs a new layout.
 
 .. code-block:: systemverilog
 
@@ -404,16 +425,18 @@ wide at a 20 um pitch on M8 and M9. Join the chip grid to them over the full
 area, not only at the edge.
 
 The block is held to 2% static IR drop on each rail, measured from its M9
-pins. Run 018 reads 1.50% on ``VDD``, at the typical corner with the standard
-cells' power from the workload run, 5 mW for each replay SRAM and 1.5 mW for
-the frame table. The drop in the chip grid down to the M9 pins comes on top of
+pins. On release 1.4 run 040 reads 1.50% on ``VDD`` and 1.05% on ``VSS``
+(10.5 and 7.3 mV, both worst at the frame table), at the typical corner with
+the standard cells' power from the workload run, 5 mW for each replay SRAM and
+1.5 mW for the frame table. The block then draws 101.45 mW at TT, 69.5 mW of
+it in the SRAMs. The drop in the chip grid down to the M9 pins comes on top of
 it and must fit in the chip's share of the budget.
 
 Hand-off views
 --------------
 
-``make handoff`` builds these views from the routed database into
-``build/views``.
+``make handoff`` builds these views of release 1.4 from the routed database
+into ``build/views``. On run 040's layout every check below passed.
 
 .. list-table::
    :header-rows: 1
@@ -433,13 +456,18 @@ Hand-off views
      - parasitics of the routed block
    * - ``tarazed_llr_func.sdc``, ``tarazed_llr_shift.sdc``
      - the block's constraints of both modes, standing alone
+   * - ``tarazed_llr_hold_fix_by_cause.txt``
+     - the hold-fix report by cause (section Hold-fix cells by cause)
+   * - ``tarazed_llr_hold_fix_cells.txt``
+     - the class, corner, mode, slack and path ends of every hold-fix cell
 
 The same target checks each view in a session of its own. A small wrapper
 (``tests/cases/views_wrapper.v``) registers five inputs and five outputs of the
 block on ``core_clk``, and it is linked and timed with the LEF and each
 Liberty model in turn. The netlist and SPEF are read with each hand-off SDC
 and timed at SS, TT and FF, and the worst setup and hold paths of every
-interface must equal those of the project's own constraints, with no warning.
+interface and into the SRAM inputs must equal those of the project's own
+constraints, with no warning.
 The GDS must have the LEF's outline and a label for every port. Each model is
 written with its own corner's cells alone, because with several corners loaded
 the fast model takes the slow clock-to-output and hides hold misses at the
@@ -484,8 +512,11 @@ Typical-only SRAM views
 The nine SRAMs have a typical Liberty view only, which serves every corner
 with a 10% derate in place of the cells' 5%. The constraints of both modes,
 the hand-off SDCs included, apply it to the SRAMs' delays and to their own
-setup and hold times, so the view's 50 ps checks are timed as 55 ps. The
-following therefore rest on it and are estimates:
+setup and hold times, so the view's 50 ps checks are timed as 55 ps.
+Releases 1.4 and 2.2 are the first whose layouts were repaired and signed off
+that way. The constraints of earlier releases derated only the SRAMs' delays,
+so their layouts and hand-off SDCs time the SRAM checks at 50 ps. The
+following rest on the typical view and are estimates:
 
 * the SRAM read and write paths inside the block, in every Liberty model,
   and the block's setup and hold figures where those paths bind
@@ -499,12 +530,13 @@ The block moves a beat per cycle in each direction, with a TX latency of 4
 cycles and an RX latency of 5. Three TX rates fall short of that on the 240 ns
 ACK loop, because 256 replay rows cannot hold the loop and a long frame at
 once, and because the TX does not know a frame's length at its start and cuts
-the frames that run out of rows. The one-way figures are from the workload run
-(seed 1) of run 018. The two-way figures span seeds 1 to 4 of run 039, over
-windows of 40,000 cycles that start 4,000 cycles after the traffic. The
-testbench's peer acknowledges as the block does, in the header of its next data
-frame, so its ACK waits up to a frame's length for the end of its own frame (at
-most 68 cycles and 8 to 10 on average in those windows). The best schedule is
+the frames that run out of rows. The figures are of release 1.4 in run 040.
+The one-way figures are from the sign-off command's workload run, and the
+two-way figures span seeds 1 to 4 of the workload run over windows of 40,000
+cycles that start 4,000 cycles after the traffic. The testbench's peer
+acknowledges as the block does, in the header of its next data frame, so its
+ACK waits up to a frame's length for the end of its own frame (at most 71
+cycles and 8 to 12 on average in those windows). The best schedule is
 the bound that the Design plan, section Replay rows and the ACK loop, derives
 for any admission policy at the testbench's 253-cycle loop.
 
@@ -520,35 +552,36 @@ for any admission policy at the testbench's 253-cycle loop.
      - 71%
      - 81.2%
    * - frames of 1,518 to 9,216 bytes, both ways
-     - 76.2 to 78.4%
-     - 68.0 to 68.9%
+     - 75.6 to 77.3%
+     - 67.9 to 68.5%
      - 74.7%
    * - frames of 64 to 9,216 bytes, both ways
-     - 76.0 to 77.4%
-     - 67.6 to 68.5%
+     - 76.8 to 77.5%
+     - 68.9 to 69.3%
      - 74.7%
    * - frames of 64 to 247 bytes, both ways
-     - 99.96 to 99.97%
+     - 99.98 to 99.99%
      - 99.4 to 99.5%
      - 99.6%
 
 The one-way window lasts 3,000 cycles and holds about 50 long frames, so one
-cut frame moves its figure by 2 to 3 points. A shorter loop raises every rate.
+cut frame moves its figure by 2 to 3 points. In the four seeds of the two-way
+runs the same window read 78 to 80% at the PCS and 68 to 72% at the MAC. A shorter loop raises every rate.
 The peer and the link must return the ACK within 250 - n cycles of a frame's
 last beat for full rate with frames of n rows (249 - n for two rows or more).
 
 Hold-fix cells by cause
 -----------------------
 
-Hold repair adds 9,238 cells (603.1 um2) to the block of release 1.2, 6.12% of
-its 9,861.1 um2 of standard cells, against the specification's limit of 8%.
-Each cell is counted under the cause of its worst hold path, the path through
-it with the smallest hold slack over SS, TT and FF in the mode that captures
-the path's end: a scan input or a lockup latch in shift mode, and a functional
-input in functional mode. ``make measure`` writes the table
-(``build/flow/reports/hold_fix_by_cause.txt``) and every cell's class, corner,
-mode, slack and path ends (``hold_fix_cells.txt`` beside it) from the routed
-layout with extracted parasitics. The figures are of run 024.
+Release 1.4 has 8,753 hold-fix cells (600.6 um2), 6.14% of its 9,786.1 um2 of
+standard cells, against the specification's limit of 8%. Each cell is counted
+under the cause of its worst hold path, the path through it with the smallest
+hold slack over SS, TT and FF in the mode that captures the path's end: a scan
+input or a lockup latch in shift mode, and a functional input in functional
+mode. ``make measure`` writes the table (``build/flow/reports/hold_fix_by_cause.txt``)
+and every cell's class, corner, mode, slack and path ends (``hold_fix_cells.txt``
+beside it) from the routed layout with extracted parasitics, and ``make
+handoff`` copies both beside the views. The figures are of run 040.
 
 .. list-table::
    :header-rows: 1
@@ -558,96 +591,60 @@ layout with extracted parasitics. The figures are of run 024.
      - Area (um2)
      - Share of standard-cell area (%)
    * - port inputs
-     - 6,233
-     - 427.1
-     - 4.33
+     - 7,215
+     - 509.7
+     - 5.21
    * - other paths
-     - 2,035
-     - 118.7
-     - 1.20
+     - 538
+     - 31.4
+     - 0.32
    * - shift paths between tree branches
-     - 794
-     - 46.8
-     - 0.47
+     - 580
+     - 34.6
+     - 0.35
    * - SRAM inputs
-     - 139
-     - 8.1
-     - 0.08
+     - 328
+     - 19.1
+     - 0.20
    * - ``cfg_clk`` meeting ``core_clk``
-     - 35
-     - 2.3
+     - 22
+     - 1.6
      - 0.02
    * - no timed hold path
-     - 2
-     - 0.1
-     - 0.00
+     - 70
+     - 4.1
+     - 0.04
    * - total
-     - 9,238
-     - 603.1
-     - 6.12
+     - 8,753
+     - 600.6
+     - 6.14
 
-The fast corner binds every timed cell, 8,353 cells (550.2 um2) in functional
-mode and 883 (52.8 um2) in shift mode. The shift-mode cells are the 794 on
-shift paths between tree branches, 84 on port inputs and 5 on other paths. The
-other paths include 1,177 cells (68.6 um2) on paths to output ports, 950 of
-them on ``mac_rx_data``. The cells with no timed path are buffers on the reset
-inputs, whose hold is not checked.
+The fast corner binds every timed cell, 7,963 cells (552.6 um2) in functional
+mode and 720 (43.9 um2) in shift mode. The shift-mode cells are the 580 on
+shift paths between tree branches, 85 on port inputs and 55 on other paths.
+The other paths include 87 cells (5.1 um2) on paths to output ports, 29 of them
+on ``s_axil_rdata`` and 25 on ``pcs_tx_data``. Of the cells with no timed path,
+one buffers ``core_rst_n``, whose hold is not checked, and 69 lie on the
+``scan_en`` net, where no path is timed for hold in either mode.
+
+The report counts every cell built from the delay cells, so not all of them
+were put in by hold repair. 2,136 cells (124.7 um2) are port buffers that the
+placer puts on the inputs and outputs, and 699 (40.7 um2) come from the setup
+and slew repairs. Every cell of the SRAM-input row is one of the latter, with
+68 to 159 ps of hold slack at FF. Hold repair itself added 5,917 cells
+(435.1 um2, 4.45%).
 
 The port budgets give every input and output a minimum delay of 0 ps from the
 mean clock arrival at the registers, so hold repair assumes that data can
-change at the clock edge. That assumption costs the port-input row, 6,233 cells
-and 427.1 um2 (4.33% of the standard-cell area and 71% of the hold-fix area),
-and most of the 68.6 um2 on paths to outputs. Nearly all port-input cells are on
-``mac_tx_data`` (3,471) and ``fec_rx_data`` (2,585). Many have slack to spare at
-the fast corner (4,369 of them 30 ps or more), because repair worked on
-placement estimates with a 5 ps margin and 10 ps more uncertainty at the port
-registers. If your chip can guarantee a larger minimum delay at the MAC and PCS
-ports, most of these cells can go, but only when the block is laid out again
-with that delay in its constraints.
-
-Release 1.3 takes back what the repair over-fixed. Its hold-fix cells, from
-``make measure LAYOUT_VARIANT=recover`` (run 028):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cause
-     - Cells
-     - Area (um2)
-     - Share of standard-cell area (%)
-   * - port inputs
-     - 4,902
-     - 334.1
-     - 3.49
-   * - other paths
-     - 1,069
-     - 62.3
-     - 0.65
-   * - shift paths between tree branches
-     - 513
-     - 30.1
-     - 0.31
-   * - SRAM inputs
-     - 13
-     - 0.8
-     - 0.01
-   * - ``cfg_clk`` meeting ``core_clk``
-     - 24
-     - 1.7
-     - 0.02
-   * - no timed hold path
-     - 2
-     - 0.1
-     - 0.00
-   * - total
-     - 6,523
-     - 429.1
-     - 4.48
-
-The port buffers that the placer puts on every input and output are built
-from delay cells, so the report counts them too; in release 1.2 they were
-2,079 of the port-input row (run 026), and the recovery keeps every one. The
-cells on paths to outputs fell from 1,177 to 685.
+change at the clock edge. That assumption costs most of the port-input row.
+Of its 7,215 cells, 5,047 (383.2 um2, 3.92% of the standard-cell area) come
+from hold repair, and 2,073 are port buffers. Nearly all of the row is on
+``mac_tx_data`` (4,238) and ``fec_rx_data`` (2,786). Many of the repair's cells
+there have slack to spare at the fast corner (4,331 of them 30 ps or more),
+because repair worked on placement estimates with a 5 ps margin and 10 ps more
+uncertainty at the port registers. If your chip can guarantee a larger minimum
+delay at the MAC and PCS ports, most of these cells can go, but only when the
+block is laid out again with that delay in its constraints.
 
 The MAC
 -------
@@ -714,34 +711,36 @@ The block places these limits on the link and the peer:
 
 ``tarazed_llr_512`` is a second block built from the same source. Its replay
 buffer holds 512 rows in 16 SRAMs, so that frames of every length run at a
-beat per cycle on longer ACK loops. Its ports, clocks, resets,
-modes, port budgets and latencies are those of release 1.3, and every section
-above applies to it except where this one says otherwise. The Interface
+beat per cycle on longer ACK loops. Its ports, clocks, resets, modes, port
+budgets and latencies are those of release 1.4, and every section above
+applies to it except where this one says otherwise. The Interface
 specification, section 512-row derivative, specifies it.
 
-Release 2.1 is the derivative's signed-off layout. Its figures below are from
-run 037 on the closing layout of release 2.1 (DEF ``3ddb7f3``), and the pin
-tables are from release 2.0's DEF (``make pin-table BLOCK=tarazed_llr_512``),
-whose pins release 2.1 keeps unchanged. Release 2.0's layout, which the project
-does not count as signed off, differs in placement and routing alone.
-The SRAM timing, power and IR figures rest on the typical-only SRAM views and
-are estimates.
+Release 2.2 is the current release of the derivative. It carries the fixes of
+release 1.4 (section Releases) and has a new layout from ``make route
+BLOCK=tarazed_llr_512`` (run 040, DEF ``ac5b806``), made with release 2.1's
+layout flow. Its outline and pins are release 2.1's, and its figures below are
+from run 040. The pin tables come from that DEF (``make pin-table
+BLOCK=tarazed_llr_512``) and equal those of releases 2.0 and 2.1. Release 2.1
+(commit ec81a67) replaced release 2.0, which the project does not count as
+signed off. The SRAM timing, power and IR figures rest on the typical-only SRAM
+views and are estimates.
 
-What differs from release 1.3
+What differs from release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.3
-     - ``tarazed_llr_512``
+     - Release 1.4
+     - Release 2.2, ``tarazed_llr_512``
    * - module
      - ``tarazed_llr``
      - ``tarazed_llr_512``
    * - ``ID`` (0x000)
-     - 0x4C4C5202
-     - 0x4C4C5301
+     - 0x4C4C5203
+     - 0x4C4C5302
    * - ``RETRY_WINDOW`` (0x004)
      - bits 8:0, 1 to 256, reset 256
      - bits 9:0, 1 to 512, reset 512
@@ -758,33 +757,33 @@ What differs from release 1.3
      - 191.646 x 238.410 um
      - 238.626 x 297.270 um
    * - scan chains
-     - 32 of 532 or 533 flops
-     - 32 of 533 or 534 flops
+     - 32 of 532 or 533 flops, 17,027 in all
+     - 32 of 532 or 533 flops, 17,052 in all
    * - ``core_clk`` insertion delay at SS
-     - 265.3 ps
-     - 321.6 ps
+     - 262.0 ps
+     - 311.1 ps
    * - power at TT, workload run
-     - 101.75 mW
-     - 177.9 mW
+     - 101.45 mW
+     - 179.6 mW
    * - static IR drop
-     - 1.50% on ``VDD``
+     - 1.50% on ``VDD``, 1.05% on ``VSS``
      - 0.90% on ``VDD``, 0.94% on ``VSS``
    * - hold-fix cells
-     - 4.48% of 9,568.5 um2
-     - 5.74% of 10,383.5 um2
+     - 6.14% of 9,786.1 um2
+     - 5.48% of 10,443.9 um2
    * - spare cells
      - none
      - 133 groups of 8 cells
 
 You instantiate it as in section Instantiating the block, with the module name
 ``tarazed_llr_512`` and ``BOUNDARIES`` left at 2. The event counters saturate
-as in release 1.3. Software must read bits 15:8 of ``ID`` (0x52 for
+as in release 1.4. Software must read bits 15:8 of ``ID`` (0x52 for
 ``tarazed_llr``, 0x53 for the derivative) before it sizes ``RETRY_WINDOW`` or
 reads ``STATUS``, because the two blocks place the ``STATUS`` fields
-differently. The clocks reach the farthest registers 56 ps (``core_clk``) and
-73 ps (``cfg_clk``) later than in release 1.3, at 321.6 ps and 329.7 ps against
-265.3 ps and 256.9 ps at SS, and the Liberty views carry the insertion delay,
-so balance the chip's tree to them as in section Clocks.
+differently. The clocks reach the farthest registers 49 ps (``core_clk``) and
+70 ps (``cfg_clk``) later than in release 1.4, at 311.1 ps and 332.7 ps against
+262.0 ps and 262.8 ps at SS (run 040), and the Liberty views carry the
+insertion delay, so balance the chip's tree to them as in section Clocks.
 
 Rows and rate
 ~~~~~~~~~~~~~
@@ -806,9 +805,9 @@ cycles to the loop, and 9,216-byte frames both ways then need a loop of at most
 cycles, exceeds the longest full-rate loop with a 73-row frame and that wait
 (439 + 73 + 72 = 584 cycles).
 
-On the testbench's 253-cycle loop every rate of the workload run reads 100%:
-frames of 1,518 to 9,216 bytes one way, and short, long and mixed frames both
-ways.
+On the testbench's 253-cycle loop every rate of the workload run in run 040
+reads 100% at the PCS and 99 to 100% at the MAC: frames of 1,518 to 9,216 bytes
+one way, and short, long and mixed frames both ways.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -975,23 +974,23 @@ you join the chip grid to them over the full area.
 
 Each figure below is at TT (0.7 V) and includes the SRAMs' fixed power of 5 mW
 for each replay SRAM and 1.5 mW for the frame table, 81.5 mW in the derivative
-against 41.5 mW in release 1.3.
+against 41.5 mW in release 1.4. The figures are of run 040.
 
 .. list-table::
    :header-rows: 1
 
    * - Activity
-     - Release 1.3 (mW)
-     - ``tarazed_llr_512`` (mW)
+     - Release 1.4 (mW)
+     - Release 2.2 (mW)
    * - workload run, sign-off's power check
-     - 101.75
-     - 177.9, 133.1 of it in the SRAMs
+     - 101.45, 69.5 of it in the SRAMs
+     - 179.6, 133.1 of it in the SRAMs
    * - busiest window of the workload run (``make power``)
-     - 120.07
-     - 195.0
+     - 119.95
+     - 197.0
    * - idle, link up with idles and the peer's ACKs alone (``make power``)
-     - 79.68
-     - 144.6
+     - 79.20
+     - 145.2
 
 The static IR drop reads 0.90% on ``VDD`` and 0.94% on ``VSS`` (6.3 and 6.6 mV)
 from the M9 pins, against the limit of 2% on each rail, with the standard
@@ -1044,13 +1043,61 @@ to the nearest leaf net of the ``core_clk`` tree, its ``SI`` and ``QN`` into the
 nearest chain and ``SE`` to ``scan_en``, and cut its inputs from the tie net.
 The gates and tie cells are dont_touch in the layout database.
 
+Hold-fix cells of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 has 7,957 hold-fix cells (572.3 um2), 5.48% of its 10,443.9 um2 of
+standard cells, counted as in section Hold-fix cells by cause
+(``make measure BLOCK=tarazed_llr_512``, run 040).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Cells
+     - Area (um2)
+     - Share of standard-cell area (%)
+   * - port inputs
+     - 5,416
+     - 423.8
+     - 4.06
+   * - other paths
+     - 2,137
+     - 124.6
+     - 1.19
+   * - shift paths between tree branches
+     - 341
+     - 20.0
+     - 0.19
+   * - SRAM inputs
+     - 30
+     - 1.7
+     - 0.02
+   * - ``cfg_clk`` meeting ``core_clk``
+     - 31
+     - 2.0
+     - 0.02
+   * - no timed hold path
+     - 2
+     - 0.1
+     - 0.00
+   * - total
+     - 7,957
+     - 572.3
+     - 5.48
+
+The fast corner binds every timed cell, 7,542 (547.1 um2) in functional mode
+and 413 (25.2 um2) in shift mode. The other paths include 1,541 cells
+(89.9 um2) on paths to output ports, most of them on ``mac_rx_data`` (1,024)
+and ``pcs_tx_data`` (430). Here the placer's port buffers count on the outputs
+as well as on the inputs, 3,340 cells (194.8 um2) in all, and the setup and
+slew repairs add 855 (49.8 um2). Hold repair itself added 3,734 cells
+(326.0 um2, 3.12%).
+
 Hand-off views of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff BLOCK=tarazed_llr_512`` builds the views of section Hand-off
-views from the derivative's final database into ``build/views512``, with the
-same checks, each file named after ``tarazed_llr_512``. Beside them it writes
-the hold-fix report by cause, ``tarazed_llr_512_hold_fix_by_cause.txt``, and
-the class, corner, mode, slack and path ends of every hold-fix cell,
-``tarazed_llr_512_hold_fix_cells.txt``, both measured on the same layout as in
-section Hold-fix cells by cause.
+``make handoff BLOCK=tarazed_llr_512`` builds the views and hold-fix reports
+of section Hand-off views from the derivative's final database into
+``build/views512``, with the same checks, each file named after
+``tarazed_llr_512``. On run 040's layout every check passed.
