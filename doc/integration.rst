@@ -45,7 +45,7 @@ budgets, so any one drops into the same place at the chip.
      - stop at 0xFFFFFFFF
      - release 1.2's with area and power recovered (run 028)
    * - 1.4
-     - this commit
+     - be3d9f4
      - 0x4C4C5203
      - stop at 0xFFFFFFFF
      - new (run 040)
@@ -85,7 +85,7 @@ constraints (Design review, row F6, and section Typical-only SRAM views).
 Release 1.4 has a new layout from ``make route`` (run 040), made with release
 1.0's layout flow and without the recovery stage of release 1.3. Its clock
 trees, scan order, cells, Liberty models and parasitics are therefore new, and
-you must take every view from ``make handoff`` at this commit. Against release
+you must take every view from ``make handoff`` at release 1.4's commit. Against release
 1.3 its hold-fix cells take 6.14% of the standard-cell area in place of 4.48%,
 and the workload run draws 101.45 mW at TT in place of 101.75 mW. In run 040
 the whole run of the sign-off command gave SIGNOFF PASS on the layouts of
@@ -94,7 +94,7 @@ releases 1.4 and 2.2, and the project's own scripts passed on both.
 Releases 1.0 to 1.3 and 2.1 build only at their own commits, and commit
 eeca44a builds all of them. ECO 1 and the recovery (``make eco1`` and
 ``make recover``) and the variants ``make handoff LAYOUT_VARIANT=eco1`` and
-``LAYOUT_VARIANT=recover`` do not exist at this commit. If you place an
+``LAYOUT_VARIANT=recover`` no longer exist. If you place an
 earlier release, take its views and this guide from its commit, and note these
 points:
 
