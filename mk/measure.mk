@@ -3,7 +3,7 @@
 PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
-# LAYOUT_VARIANT=eco1 measures the layout of ECO 1 (release 1.1), with its reports in a folder of their own.
+# LAYOUT_VARIANT names another flow variant of the layout, with its reports in a folder of their own.
 LAYOUT_VARIANT ?= base
 MEASURE_RESULTS = $(FLOW_BUILD)/results/asap7/$(TOP)/$(LAYOUT_VARIANT)
 MEASURE_REPORTS ?= $(FLOW_BUILD)/reports$(if $(filter-out base,$(LAYOUT_VARIANT)),/$(LAYOUT_VARIANT))
