@@ -553,7 +553,7 @@ for any admission policy at the testbench's 253-cycle loop.
      - 81.2%
    * - frames of 1,518 to 9,216 bytes, both ways
      - 75.6 to 77.3%
-     - 67.9 to 68.5%
+     - 67.8 to 68.5%
      - 74.7%
    * - frames of 64 to 9,216 bytes, both ways
      - 76.8 to 77.5%
