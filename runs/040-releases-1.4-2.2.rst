@@ -63,7 +63,7 @@ block's, so that they overlapped for about 10 minutes (62 and 80 minutes):
 ============================= ==================================== ====================================
 Figure                        release 1.4 (release 1.3)            release 2.2 (release 2.1)
 ============================= ==================================== ====================================
-setup SS, func / shift        +48.9 / +324.1 ps (+59.1 func)      +38.5 / +317.7 ps (+47.1 / +309.7)
+setup SS, func / shift        +48.9 / +324.1 ps (+59.1 func)       +38.5 / +317.7 ps (+47.1 / +309.7)
 setup TT, FF (func)           +190.1, +248.9 ps (+201.7, +251.9)   +157.1, +218.4 ps (+189.4, +226.5)
 hold FF, TT, SS               +7.4, +14.0, +24.4 ps (+9.1 worst)   +9.6, +18.6, +29.9 ps (+6.3, +15.3, +22.5)
 port skew                     23.2 ps                              33.2 ps (25.1)

@@ -30,3 +30,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 038,release,47.1,0.0,6.3,0,0,10383,69044,release 2.1 (commit ec81a67) from a clean checkout with an empty build folder: the derivative rebuilt to DEF 3ddb7f3 (synthesis included) and signoff --release gave SIGNOFF PASS as a release with 29 checks (lock and record compared; every figure equal to run 037 but the RTL simulation time); releases 1.0 1.2 and 1.3 rebuilt in the same checkout to their recorded DEF checksums; hand-off views VIEWS PASS on the same layout; CI passed in 10 minutes 11 seconds on ec81a67
 039,testbench,,,,,,,,two-way rates over windows of 40000 cycles after 4000 (plusargs +twoway_cycles and +twoway_warm_up; make bench-run) on the released RTL with the 253-cycle loop and the PCS always ready; seeds 1 to 4: 1518 to 9216 bytes 68.0 to 68.9% at the MAC (76.2 to 78.4% of the beats); 64 to 9216 bytes 67.6 to 68.5% (76.0 to 77.4%); 64 to 247 bytes 99.4 to 99.5%; the peer waited 8.2 to 9.9 cycles on average and at most 68 for the end of its own frame; the sign-off bench step keeps 71% and 63% in its 3000-cycle windows
 040,final,38.5,0.0,7.4,0,0,,,releases 1.4 and 2.2 (commit be3d9f4 and its record rows): five faults at the ports mended in both blocks and the SRAM checks derated; new layouts from make route at six threads; tarazed_llr DEF 94e6ee8 (setup +48.9 ps SS, hold +7.4 ps FF, GR no overflow, hold-fix 6.14%, SLVT 1.2%, area 9786.0 um2, 62603 cells); tarazed_llr_512 DEF ac5b806 (setup +38.5 ps, hold +9.6 ps, first route 48 edges over and none after 25 rerouting rounds, hold-fix 5.48%, SLVT 6.5%, area 10443.8 um2, 68777 cells); whole runs with --record SIGNOFF PASS 28 checks each; own scripts and hand-off views pass on both; two-way windows of 40000 cycles on the new RTL: long 67.8 to 68.5% and mixed 68.9 to 69.3% at the MAC
+041,release,38.5,0.0,7.4,0,0,,,releases 1.4 and 2.2 (commit be3d9f4) from a clean checkout with an empty build folder: both layouts rebuilt to DEF 94e6ee8 and ac5b806 (synthesis included) and signoff --release gave SIGNOFF PASS as a release with 29 checks on each (lock and record compared; every figure equal to run 040 but the RTL simulation time); CI passed in 16 minutes on fb4deaa
