@@ -93,7 +93,16 @@ Verilator, with coverage and mutants, when you type ``make check-bench``
 The three two-way windows of ``workload`` last 3,000 cycles after 700 or
 1,500 cycles of traffic. ``+twoway_cycles=N`` and ``+twoway_warm_up=N`` set
 both, and ``make bench-run`` runs one run with a chosen seed and plusargs
-(``BENCH_SEED``, ``BENCH_ARGS``).
+(``BENCH_SEED``, ``BENCH_ARGS``). Each window prints the frames cut by the
+block and by the peer.
+
+The peer starts a data frame only when the rows of the whole frame are free.
+With ``+peer_engine_rows`` it keeps its 256 rows (512 in the derivative's
+bench) as the engine does: it starts a frame with two rows free, takes a row
+as each beat goes out, cuts the frame when no row is free, sends it again
+whole once the free rows cover the rest of a 9,216-byte frame, and releases
+rows 7 cycles after the ACK arrives, the engine's own share of the loop. The
+sign-off command's runs use the default.
 
 Link restart and order checks
 -----------------------------
