@@ -183,9 +183,9 @@ reset alone.
        resend were tried and not kept (runs 010 and 012).
      - ``+test=workload`` (seed 1, commit f51639d): long frames one way 76% of
        the beats and 71% at the MAC. One cut moves this figure by 2 to 3
-       points. Both ways, over windows of 40,000 cycles (run 039, seeds 1 to
-       4), 68.0 to 68.9% at the MAC for long frames and 67.6 to 68.5% for 64
-       to 9,216 bytes (open)
+       points. Both ways, over windows of 40,000 cycles (run 042, seeds 1 to
+       4, with a peer that keeps its rows as the block does), 66.1 to 67.1% at
+       the MAC for long frames and 66.4 to 67.0% for 64 to 9,216 bytes (open)
    * - S4
      - Handshake outputs gated by the raw reset pin change asynchronously at a
        MAC and PCS that keep running, which can upset them.

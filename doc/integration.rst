@@ -530,13 +530,16 @@ The block moves a beat per cycle in each direction, with a TX latency of 4
 cycles and an RX latency of 5. Three TX rates fall short of that on the 240 ns
 ACK loop, because 256 replay rows cannot hold the loop and a long frame at
 once, and because the TX does not know a frame's length at its start and cuts
-the frames that run out of rows. The figures are of release 1.4 in run 040.
-The one-way figures are from the sign-off command's workload run, and the
-two-way figures span seeds 1 to 4 of the workload run over windows of 40,000
-cycles that start 4,000 cycles after the traffic. The testbench's peer
-acknowledges as the block does, in the header of its next data frame, so its
-ACK waits up to a frame's length for the end of its own frame (at most 71
-cycles and 8 to 12 on average in those windows). The best schedule is
+the frames that run out of rows. The figures are of release 1.4's RTL. The
+one-way figures are from the sign-off command's workload run in run 040, and
+the two-way figures span seeds 1 to 4 of the workload run over windows of
+40,000 cycles that start 4,000 cycles after the traffic (run 042). There the
+testbench's peer keeps its 256 rows as the block does: it starts a frame with
+two rows free, cuts it when the rows run out, sends it again once the rest of
+a 9,216-byte frame fits, and holds its rows for 7 cycles of its own in the
+loop. It acknowledges as the block does, in the header of its next data frame,
+so its ACK waits up to a frame's length for the end of its own frame (at most
+70 cycles and 11.1 to 13.4 on average in those windows). The best schedule is
 the bound that the Design plan, section Replay rows and the ACK loop, derives
 for any admission policy at the testbench's 253-cycle loop.
 
@@ -552,15 +555,15 @@ for any admission policy at the testbench's 253-cycle loop.
      - 71%
      - 81.2%
    * - frames of 1,518 to 9,216 bytes, both ways
-     - 75.6 to 77.3%
-     - 67.8 to 68.5%
+     - 74.5 to 75.2%
+     - 66.1 to 67.1%
      - 74.7%
    * - frames of 64 to 9,216 bytes, both ways
-     - 76.8 to 77.5%
-     - 68.9 to 69.3%
+     - 75.0 to 75.6%
+     - 66.4 to 67.0%
      - 74.7%
    * - frames of 64 to 247 bytes, both ways
-     - 99.98 to 99.99%
+     - 99.98%
      - 99.4 to 99.5%
      - 99.6%
 
@@ -807,7 +810,9 @@ cycles, exceeds the longest full-rate loop with a 73-row frame and that wait
 
 On the testbench's 253-cycle loop every rate of the workload run in run 040
 reads 100% at the PCS and 99 to 100% at the MAC: frames of 1,518 to 9,216 bytes
-one way, and short, long and mixed frames both ways.
+one way, and short, long and mixed frames both ways. With a peer that keeps 512
+rows as the block does, the two-way windows of 40,000 cycles read the same
+(seeds 1 to 4, run 042).
 
 Outline and pins
 ~~~~~~~~~~~~~~~~

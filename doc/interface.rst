@@ -539,7 +539,9 @@ nothing. It sends RESTART with request 1 and seq 0 at once and then every
 ``REPLAY_TIMEOUT`` cycles. Every request, each repeat included, carries a new
 tag in aux from a 12-bit counter that counts the requests. A request takes its
 tag when it falls due, at the edge at which its timer fires, and is sent at
-the next frame boundary with that tag. The counter is cleared to 0 when the
+the next frame boundary with that tag unless a newer request replaces it. A
+request that falls due while the one before it still waits to be sent replaces
+it, and the replaced request's tag is never sent. The counter is cleared to 0 when the
 ``cfg_clk`` domain enters reset and while both domains are in reset, and
 ``core_rst_n`` alone does not clear it, so a request after a core reset never
 repeats the tag of one sent before it. A clear at or after the edge at which
@@ -562,8 +564,8 @@ reset go on counting.
 * An engine stops sending requests once it is live. An answer and the next
   request are decided together. An answer that is taken before the next
   request falls due, or at that edge, keeps the request from falling due, so
-  it is never sent. Once a request has fallen due, it is sent and is the
-  latest, and an answer to an older tag is ignored.
+  it is never sent. Once a request has fallen due, it is the latest, and an
+  answer to an older tag is ignored.
 
 Without the tag, an answer to a request from before a core reset, or to an
 earlier repeat, could start the numbering at the wrong point.

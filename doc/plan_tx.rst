@@ -388,7 +388,9 @@ The ``cfg_clk`` reset clears it at its first edge and keeps it clear while the
 joint reset first, so its first request would otherwise share tag 0 with its
 first repeat. A request that a core reset cuts off between the scheduler and
 the ``pcs_tx`` port still counts, so the link can skip a tag but never repeats
-one.
+one. T3 holds one request (``request_due``) and reads ``restart_tag`` when it
+picks it, so a request that falls due while the one before it still waits in
+T3 replaces it, and the replaced request's tag is never sent.
 
 Whether an answer is taken is decided in one place, by ``rx_check`` at R3, so
 that the receiver and the sender never disagree. The scheduler gives it

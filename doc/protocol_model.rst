@@ -454,9 +454,13 @@ specification should state them.
   the sender ignores numbers it does not hold.
 * A RESTART request takes its tag when it falls due, before it is sent. From
   then on only the answer to that request is taken, so no answer can make the
-  engine live while the request waits to be sent, and a request that has
-  fallen due is always sent. (The model still cancels a waiting request when
-  an answer is taken, which matters only with ``RESTART_TAGS`` off.)
+  engine live while the request waits to be sent. A request that has fallen
+  due is sent unless a newer request falls due while it still waits, which
+  replaces it, and the replaced request's tag is never sent. In the message
+  model the restart timer does not fire while a request waits, so there only
+  an engine's reset replaces a waiting request. (The model still cancels a
+  waiting request when an answer is taken, which matters only with
+  ``RESTART_TAGS`` off.)
 * The answer to a request carries the first data frame that the engine has
   not yet sent whole, as it stands when the answer is sent. A cut frame counts
   once its full copy has gone out. Taking the number when the request arrives
