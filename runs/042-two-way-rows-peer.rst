@@ -25,7 +25,7 @@ was added.
 Runs
 ----
 
-RTL at this commit, which for ``rtl/`` is that of releases 1.4 and 2.2 (commit be3d9f4). The peer
+Testbench of commit b8fd5c1, whose ``rtl/`` is that of releases 1.4 and 2.2 (commit be3d9f4). The peer
 and the link take 246 cycles, which makes the block's ACK loop 253 cycles; both PCSs are always
 ready, and the MAC and the peer offer frames of uniform random length back to back. Each window
 starts 4,000 cycles after the traffic, from a drained link, and lasts 40,000 cycles. Each run took

@@ -32,3 +32,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 040,final,38.5,0.0,7.4,0,0,,,"releases 1.4 and 2.2 (commit be3d9f4 and its record rows): five faults at the ports mended in both blocks and the SRAM checks derated; new layouts from make route at six threads; tarazed_llr DEF 94e6ee8 (setup +48.9 ps SS, hold +7.4 ps FF, GR no overflow, hold-fix 6.14%, SLVT 1.2%, area 9786.0 um2, 62603 cells); tarazed_llr_512 DEF ac5b806 (setup +38.5 ps, hold +9.6 ps, first route 48 edges over and none after 25 rerouting rounds, hold-fix 5.48%, SLVT 6.5%, area 10443.8 um2, 68777 cells); whole runs with --record SIGNOFF PASS 28 checks each; own scripts and hand-off views pass on both; two-way windows of 40000 cycles on the new RTL: long 67.8 to 68.5% and mixed 68.9 to 69.3% at the MAC"
 041,release,38.5,0.0,7.4,0,0,,,releases 1.4 and 2.2 (commit be3d9f4) from a clean checkout with an empty build folder: both layouts rebuilt to DEF 94e6ee8 and ac5b806 (synthesis included) and signoff --release gave SIGNOFF PASS as a release with 29 checks on each (lock and record compared; every figure equal to run 040 but the RTL simulation time); CI passed in 16 minutes on fb4deaa
 042,testbench,,,,,,,,two-way rates with a peer that keeps its rows as the block does (+peer_engine_rows: a start with two rows free; a cut when no row is free; the cut frame sent again once the rest of a 9216-byte frame fits; rows released 7 cycles after the ACK) over windows of 40000 cycles after 4000; RTL of releases 1.4 and 2.2; seeds 1 to 4: 1518 to 9216 bytes 66.1 to 67.1% at the MAC (74.5 to 75.2% of the beats); 64 to 9216 bytes 66.4 to 67.0% (75.0 to 75.6%); 64 to 247 bytes 99.4 to 99.5%; the peer waited 11.1 to 13.4 cycles on average and at most 70; the default peer read as run 040; tarazed_llr_512 100% at the PCS in every window
+043,ci,,,,,,,,CI (.ci/run with an empty HOME on a clean clone) passed on c21193c in 14.5 minutes: testbench with the +peer_engine_rows setting and the documents of issue 36
